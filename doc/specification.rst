@@ -1,0 +1,448 @@
+Pyrite-NUC specification
+========================
+
+Pyrite-NUC corrects the fixed-pattern noise of a 160x120 microbolometer
+camera without a shutter. Every 14-bit raw pixel gets its own gain and
+offset, and the corrected frame leaves on a second video port. Between
+frames the chip measures how the scene moved, compares each pixel with the
+value that the previous frame had at the same scene point, and refines the
+gains and offsets from those pairs. The chip is built in IHP SG13G2 with an
+80-pad ring, runs its core at 87.5 MHz (11.428 ns) and holds twelve
+2048x64 single-port SRAMs.
+
+This document fixes the function, the number formats, the schedule, the
+memory maps and the pipelines, and derives the main sizes and margins. What
+is seen at the pins and registers is in the interface document
+(:doc:`interface`). The reference model in ``model/`` implements the
+arithmetic below bit for bit.
+
+Data flow
+---------
+
+Pixels enter on the west edge, are corrected next to the coefficient banks
+and leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Video in
+     - ``pyr_vin``
+     - port registers on ``vin_pclk``, start-of-frame and end-of-line tags,
+       16-entry asynchronous FIFO with Gray pointers
+   * - Correction
+     - ``pyr_correct``
+     - frame and line counting, coefficient read, y = g*x + o, rounding and
+       saturation, capture writes into the frame buffer
+   * - Coefficient store
+     - ``pyr_coef``
+     - banks C0 to C4, arbitration (correction, then solver, then SPI),
+       initialization to g = 1, o = 0
+   * - Frame buffer
+     - ``pyr_fbuf``
+     - banks F0 to F4, two frame slots, four read streams with a word FIFO
+       each, one arbiter per bank, capture write
+   * - Correlation
+     - ``pyr_corr``, ``pyr_corr_lane``
+     - SAD over the 128x96 window for 289 shifts, ``CORR_LANES`` shifts a
+       cycle, minimum, sub-pixel fit, edge, peak and motion tests
+   * - Interpolation
+     - ``pyr_interp``
+     - bilinear target from the previous frame at the measured shift
+   * - Accumulator
+     - ``pyr_accum``
+     - read-modify-write of the sum store, one pixel every two cycles
+   * - Solver
+     - ``pyr_solver``
+     - per-pixel 2x2 least-squares fit of one band, coefficient update,
+       gain normalization, clearing of the sum store
+   * - Video out
+     - ``pyr_vout``
+     - divide-by-4 output clock, output registers, clock forwarding
+   * - Sequencer
+     - ``pyr_seq``
+     - store initialization, capture, search, decide, accumulate and solve
+       schedule, soft reset, BIST hand-over
+   * - SPI and registers
+     - ``pyr_spi``, ``pyr_regs``
+     - mode 0 SPI slave, register file in the core domain, indirect
+       coefficient access
+   * - Memory BIST
+     - ``pyr_bist``
+     - March C- over all twelve banks, per-bank result
+   * - Wrappers
+     - ``pyr_sram``, ``pyr_clock_gate``, ``pyr_clock_mux``, ``pyr_sync``,
+       ``pyr_reset_sync``
+     - SRAM macro with read register and BIST compare, kit clock gate, test
+       clock multiplexer, synchronizers
+
+The chip top ``pyr_chip`` holds the 80 pads and ``pyr_core``. The design is
+implemented as one flat level named ``pyrite``.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - raw pixel x
+     - unsigned integer, 14 bits
+     - 0 to 16383
+   * - gain g
+     - unsigned Q2.14, 16 bits
+     - 0 to 3.99994, reset value 0x4000 (1.0)
+   * - offset o
+     - signed Q13.2, 16 bits, two's complement
+     - -8192.0 to 8191.75, reset value 0
+   * - corrected value y
+     - unsigned Q14.2, 16 bits
+     - 0 to 16383.75
+   * - output pixel
+     - unsigned integer, 14 bits
+     - 0 to 16383
+   * - shift sx, sy
+     - signed, units of 1/16 pixel, 9 bits
+     - -136 to 136
+   * - SAD
+     - unsigned integer, 28 bits
+     -
+
+Correction
+----------
+
+For a raw pixel x with gain g and offset o::
+
+    p  = g * x                          (30 bits, 14 fraction bits)
+    q  = (p + 2048) >> 12               (Q.2, rounded half up)
+    s  = q + o                          (signed)
+    y  = min(max(s, 0), 65535)          (stored Q14.2 value)
+    out = min((y + 2) >> 2, 16383)      (rounded, then saturated)
+
+The saturation after rounding keeps y = 16383.5 and 16383.75 at 16383
+instead of wrapping to 0.
+
+The corrected value y is what the frame buffer stores and what the learning
+path works on. The output pixel is what leaves on ``vout_data``.
+
+Schedule
+--------
+
+The frame buffer has room for two frames, so the learning path works on
+pairs of frames captured back to back. One learning cycle has these phases.
+
+1. ``capture``: the next two whole frames, from a frame start on, are
+   corrected, sent out and written to slot A (first frame) and slot B
+   (second frame). A frame error during the capture restarts it at the next
+   frame start.
+2. ``search``: the correlation compares slot B (current frame) with slot A
+   (previous frame). Frames that arrive meanwhile are corrected and sent out
+   but not stored.
+3. ``decide``: the minimum, the sub-pixel fit and the tests give either an
+   accepted shift or a rejection code. Either outcome sets the status bit
+   ``cycle_decided``. A rejection ends the cycle.
+4. ``accumulate``: the active band's 1,920 pixels get their targets from
+   slot A at the shift, and their sums are updated (3,840 cycles). The band's
+   frame count then increases by one.
+5. ``solve``: once the band's frame count reaches N, the solver updates the
+   band's coefficients, clears its sums, sets ``band_solved`` and makes the
+   next band active. After band 9 the gains are normalized.
+
+The next cycle waits for the next frame start. The learning path runs only
+while ``learn_en`` is set. While ``freeze`` (pad or register bit) is high no
+new cycle starts and the solver makes no further coefficient write; a solve
+stopped by ``freeze`` resumes at the pixel where it stopped.
+
+Bands are rows 12b to 12b+11 for b = 0 to 9, visited in turn. N is the
+register ``NFRAMES`` (values below 2 act as 2), latched when a band becomes
+active.
+
+Correlation
+-----------
+
+The search window is the central 128x96 block, columns 16 to 143 and rows
+12 to 107. The correlation works on the integer part of the stored value,
+v = y >> 2 (14 bits). For every shift (dx, dy) with -8 <= dx, dy <= 8::
+
+    SAD(dx, dy) = sum over the window of | B(x, y) - A(x + dx, y + dy) |
+
+with B the current frame (slot B) and A the previous one (slot A). Every
+reference pixel lies inside the frame, so no edge rule is needed.
+
+Candidates are numbered k = (dy + 8) * 17 + (dx + 8), 0 to 288, and are
+evaluated in that order, ``CORR_LANES`` at a time. The minimum is the
+smallest SAD; on a tie the lower k wins. Its four neighbours are
+L = SAD(dx - 1, dy), R = SAD(dx + 1, dy), U = SAD(dx, dy - 1) and
+D = SAD(dx, dy + 1).
+
+The decision is taken in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Condition
+   * - 1
+     - edge
+     - the minimum has abs(dx) = 8 or abs(dy) = 8
+   * - 2
+     - weak
+     - min(L, R, U, D) - SAD_min < 16 * ``PEAK_THR``
+   * - 3
+     - motion
+     - abs(sx) + abs(sy) < ``MOTION_THR``
+   * - 0
+     - accept
+     - none of the above
+
+The sub-pixel part comes from a parabola through three points, in 1/16
+pixel, truncated toward zero::
+
+    num = 8 * (L - R)                    (signed)
+    den = L + R - 2 * SAD_min            (positive once the peak test passed)
+    f   = sign(num) * min(floor(abs(num) / den), 8)
+    sx  = 16 * dx + fx,  sy = 16 * dy + fy   (fy from U and D alike)
+
+When the edge or weak test fails, sx and sy are reported as 16 * dx and
+16 * dy.
+
+Interpolation and accumulation
+------------------------------
+
+For each pixel (x, y) of the active band the target is taken from slot A at
+(x + sx/16, y + sy/16)::
+
+    ix = x + (sx >> 4),  fx = sx & 15     (arithmetic shift, floor)
+    iy = y + (sy >> 4),  fy = sy & 15
+    t  = ( (16 - fx) * (16 - fy) * A(ix, iy)     + fx * (16 - fy) * A(ix + 1, iy)
+         + (16 - fx) * fy        * A(ix, iy + 1) + fx * fy        * A(ix + 1, iy + 1)
+         + 128 ) >> 8
+
+Here A and t are stored Q14.2 values. The target is valid only when
+0 <= ix, ix + 1 <= 159, 0 <= iy and iy + 1 <= 119, even where a weight is
+zero. The pixel's own value is yv = B(x, y).
+
+Each pixel has a 128-bit sum word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Update on a valid target while n < 15
+   * - 3:0
+     - n
+     - n + 1
+   * - 23:4
+     - Sy
+     - Sy + yv
+   * - 43:24
+     - St
+     - St + t
+   * - 79:44
+     - Syy
+     - Syy + yv * yv
+   * - 115:80
+     - Syt
+     - Syt + yv * t
+   * - 127:116
+     - zero
+     -
+
+A pixel with an invalid target, or with n = 15 already, keeps its word.
+With n at most 15 none of the fields can overflow (15 * 65535 < 2^20 and
+15 * 65535^2 < 2^36).
+
+Solver
+------
+
+For each pixel of the band, with all quantities as exact integers::
+
+    det = n * Syy - Sy * Sy                    (>= 0)
+    cov = n * Syt - Sy * St
+
+    if n == 0:           no change to g and o
+    if det >= DET_THR * 65536:                 (full fit)
+        a = floor(cov * 16384 / det), then limited to 8192 .. 24576
+        b = floor((St * 16384 - a * Sy) / (n * 16384))
+    else:                                      (offset only)
+        a = 16384
+        b = floor((St - Sy) / n)
+
+    a2 = 16384 + floor((a - 16384) * STEP / 256)
+    b2 = floor(b * STEP / 256)
+    g' = min(floor(g * a2 / 16384), 65535)
+    o' = min(max(floor(o * a2 / 16384) + b2, -32768), 32767)
+
+a is the fitted slope in Q2.14, b the fitted intercept in Q.2 units, and
+STEP (1 to 256) the update step in 1/256. Floors are toward minus
+infinity. The word of every pixel of the band is cleared to zero
+afterwards, whether or not its coefficients changed.
+
+Gain normalization
+------------------
+
+The fitted slope is biased below one, because the temporal noise of y
+enters Syy and not Syt. Left alone, the mean gain would shrink at every
+visit and the image would lose contrast. After band 9 has been solved, and
+while ``norm_en`` is set, the solver therefore rescales all gains by one
+factor::
+
+    G  = floor(sum of all 19,200 gains / 19,200)
+    k  = floor(2^28 / G)                       (Q2.14; G = 0 leaves k = 16384)
+    g' = min(floor(g * k / 16384), 65535)
+    o' = min(max(floor((o - 32768) * k / 16384) + 32768, -32768), 32767)
+
+The output level 8192.0 (32768 in Q.2 units) stays where it is, and the
+contrast about it returns to that of a mean gain of one.
+
+Memories
+--------
+
+All twelve banks are RM_IHPSG13_1P_2048x64_c2_bm_bist behind ``pyr_sram``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Banks
+     - Map
+   * - Frame buffer
+     - F0 to F4
+     - Row r in bank r mod 5, word base + (r div 5) * 40 + c div 4, 16 bits
+       a pixel at bit 16 * (c mod 4); base 0 for slot A and 960 for slot B
+   * - Coefficient store
+     - C0 to C4
+     - Row r in bank r mod 5, word (r div 5) * 80 + c div 2; gain in bits
+       15:0 and offset in 31:16 of the half 32 * (c mod 2)
+   * - Sum store
+     - S0 (bits 63:0), S1 (bits 127:64)
+     - word (r - 12b) * 160 + c of the active band b
+
+Each bank uses 1,920 words. Single-pixel writes use the bit mask ``A_BM``.
+
+Every bank's ``A_DOUT`` goes straight into a 64-bit read register, so read
+data is usable in the second cycle after the request. The slow-corner access
+time of 9.05 ns, 9.50 ns with the 5% derate, leaves about 1.2 ns of the
+11.428 ns period after uncertainty and setup, which is no room for logic.
+
+Pipelines
+---------
+
+The correction pipeline runs from the FIFO read to the output register in
+nine core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - FIFO read, pixel register, coefficient address
+   * - 1
+     - coefficient address register at the bank
+   * - 2
+     - bank access
+   * - 3
+     - read register
+   * - 4
+     - bank and half select
+   * - 5
+     - multiply, first stage
+   * - 6
+     - multiply, second stage
+   * - 7
+     - rounding and offset
+   * - 8
+     - saturation and output rounding
+   * - 9
+     - output register on the ``vout_pclk`` edge
+
+A FIFO read is issued only in the cycle that lets the pixel reach a
+``vout_pclk`` rising edge nine cycles later, so the latency is constant.
+Output slots come every 4 core cycles (21.875 MHz), faster than the fastest
+input pixel clock (20 MHz), so the FIFO cannot fill in normal operation.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - south pad
+     - 11.428 ns (40 ns in ``shift``)
+     - almost all logic and all twelve banks
+   * - ``vin_pclk``
+     - west pad
+     - 50 ns or longer
+     - port registers and FIFO write side
+   * - ``spi_sclk``
+     - south pad
+     - 100 ns or longer
+     - SPI shift register, bit counter and holding registers
+   * - ``vout_pclk_div``
+     - ``clk`` divided by 4
+     - 45.714 ns
+     - output registers
+   * - ``vout_pclk``
+     - generated on its output port
+     - 45.714 ns
+     - forwarded clock
+
+``vin_pclk`` and ``spi_sclk`` are asynchronous to ``clk``. The correlation
+and the solver each sit behind a clock gate that is open only while they
+are busy. In ``test_mode`` three test clock multiplexers put ``clk`` on the
+other domains, the clock gates are held open, and the reset synchronizers
+are bypassed so that the tester controls every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - What it times
+   * - ``func``
+     - ``clk`` 11.428 ns, ``vin_pclk``, ``spi_sclk``, ``vout_pclk``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - the whole design in operation
+   * - ``shift``
+     - ``clk`` 40 ns on every domain
+     - ``test_mode`` 1
+     - scan shift and scan capture, with both the scan and the functional
+       inputs of every flop timed
+   * - ``bist``
+     - ``clk`` 11.428 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+     - BIST paths into and out of the banks
+
+The ``shift`` mode leaves ``scan_en`` free, so that the capture cycle, in
+which ``clk`` reaches every domain through the test multiplexers, is timed
+as well.
+
+Test
+----
+
+Full scan replaces every flop. Eight chains run from ``vin_data[7:0]`` to
+``vout_data[7:0]`` while ``test_mode`` is high, balanced within 10 flops,
+and no chain ends on a synchronizer's first stage. ``pyr_sram`` holds
+``A_MEN`` and ``A_BIST_MEN`` low while ``test_mode`` is high, so scan shift
+never operates a bank.
+
+The BIST runs March C- (10 operations a word) on two groups of six banks in
+turn, each group spread over the die: group 0 is C0, C2, C4, F0, F2 and S0,
+group 1 is C1, C3, F1, F3, F4 and S1, a checkerboard over the four macro
+rows. The six banks of a group run in parallel, so one group takes
+2,048 x 10 = 20,480 cycles and the whole test 40,960 cycles plus a few for
+set-up and the idle cycles around each change of ``A_BIST_EN``, against the
+limit of 45,000.

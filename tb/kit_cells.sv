@@ -1,0 +1,59 @@
+// Behavioural models of the kit cells that the RTL instantiates, for the project's own simulations.
+
+module sg13g2_mux2_2 (
+    input  wire A0,
+    input  wire A1,
+    input  wire S,
+    output wire X
+);
+    assign X = S ? A1 : A0;
+endmodule
+
+module sg13g2_slgcp_1 (
+    input  wire CLK,
+    input  wire GATE,
+    input  wire SCE,
+    output wire GCLK
+);
+    reg enable_latch;
+    always @(CLK or GATE or SCE) begin
+        if (!CLK) begin
+            enable_latch = GATE | SCE;
+        end
+    end
+    assign GCLK = CLK & enable_latch;
+endmodule
+
+module sg13g2_IOPadIn (
+    input  wire pad,
+    output wire p2c
+);
+    assign p2c = pad;
+endmodule
+
+module sg13g2_IOPadOut16mA (
+    output wire pad,
+    input  wire c2p
+);
+    assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadTriOut16mA (
+    output wire pad,
+    input  wire c2p,
+    input  wire c2p_en
+);
+    assign pad = c2p_en ? c2p : 1'bz;
+endmodule
+
+module sg13g2_IOPadVdd ();
+endmodule
+
+module sg13g2_IOPadVss ();
+endmodule
+
+module sg13g2_IOPadIOVdd ();
+endmodule
+
+module sg13g2_IOPadIOVss ();
+endmodule
