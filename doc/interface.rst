@@ -133,8 +133,9 @@ the previous frame has 120 lines, sets ``frame_error``.
 Video output
 ------------
 
-``vout_pclk`` runs at ``clk`` / 4 (21.875 MHz) at all times, also during
-reset. ``vout_data``, ``vout_fv`` and ``vout_lv`` change within 18 ns after a
+``vout_pclk`` runs at ``clk`` / 4 (21.875 MHz) from the release of
+``rst_n`` on, through soft resets and BIST, and stays low while ``rst_n`` is
+low. ``vout_data``, ``vout_fv`` and ``vout_lv`` change within 18 ns after a
 rising edge of ``vout_pclk``, and the host samples them on the next rising
 edge.
 
@@ -342,7 +343,7 @@ Resets and modes
    * - ``rst_n`` low
      - every register of every domain returns to reset, the SPI frame in
        progress is dropped, ``vout_fv``, ``vout_lv`` and ``vout_data`` go
-       low, ``irq`` goes low. ``vout_pclk`` keeps running. After ``rst_n``
+       low, ``irq`` goes low and ``vout_pclk`` stops low. After ``rst_n``
        rises the stores are initialized (1,920 cycles, phase 0), then the
        port opens at the next frame start.
    * - ``soft_reset``

@@ -446,3 +446,119 @@ rows. The six banks of a group run in parallel, so one group takes
 2,048 x 10 = 20,480 cycles and the whole test 40,960 cycles plus a few for
 set-up and the idle cycles around each change of ``A_BIST_EN``, against the
 limit of 45,000.
+
+Floorplan
+---------
+
+The twelve banks sit in four rows of three on the west side of the core,
+with their pin edges facing two horizontal logic channels. Only the
+orientations N (pins down) and FS (pins up) are used, so every bank's
+Metal2 pins face a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, bottom up
+     - Banks
+     - Orientation
+   * - 1
+     - C0, C1, C2
+     - FS, pins up into channel A
+   * - 2
+     - C3, C4, F4
+     - N, pins down into channel A
+   * - 3
+     - F0, F1, F2
+     - FS, pins up into channel B
+   * - 4
+     - F3, S0, S1
+     - N, pins down into channel B
+
+- Channel A holds the coefficient read registers, the correction datapath
+  under C1 and C4, and the FIFO at its west end near the video-in pads.
+- Channel B holds the frame-buffer and sum-store registers, the accumulator
+  under S0 and S1, and the stream arbiters.
+- The east region holds the correlation lanes at the mouth of channel B,
+  the interpolation, solver, sequencer and BIST controller, the SPI slave
+  near its pads, the output registers near the video-out pads, and the
+  clock root.
+- A 400 um square at the core's north-east corner is reserved for the
+  process monitor and temperature sensor. It carries a placement blockage
+  and a routing blockage on Metal1 to Metal5, and fill keeps out of it.
+
+Signals route on Metal1 to Metal5, and Metal5 crosses over the banks. The
+grid uses Metal1 rails, Metal5 straps over the banks (whose supply pins run
+upright on Metal4), and TopMetal1 and TopMetal2 stripes, with the core ring
+on TopMetal1 and TopMetal2.
+
+Sizes and margins
+-----------------
+
+Area and outline. One bank is 784.48 x 626.7 um, so the twelve take
+5.900 mm2. We estimate the standard cells at 0.70 mm2 and the SRAM hold
+cells at up to 0.05 mm2. At the starting utilization of 52% the placeable
+core must be (5.900 + 0.70) / 0.52 = 12.69 mm2, and with the reserved
+square (0.16 mm2) the core is about 12.85 mm2. The first outline is
+3,700 x 3,450 um (12.765 mm2, aspect 1.07), which gives 52.4% over the
+placeable 12.605 mm2. With the 180 um pad cells, bond pads and seal ring the
+die is about 4,450 x 4,200 um. The outline is fixed at RTL freeze from the
+synthesized area.
+
+SRAM read path. The slow-corner access time from ``A_CLK`` to ``A_DOUT`` is
+9.05 ns, 9.50 ns with the 5% derate. After 0.35 ns of uncertainty and the
+read register's setup, about 1.2 ns of the 11.428 ns period is left for the
+wire to the read register, so nothing else fits in that cycle. Clocking
+the banks 0.8 ns ahead of their registers gives the path about 2.0 ns.
+
+SRAM input hold. The slow Liberty asks 0.89 to 1.05 ns of hold on
+``A_ADDR``, ``A_DIN`` and ``A_BM`` and on the BIST pins, against about
+0.35 ns of clock-to-output of the driving flops. The input setup is
+negative (-0.6 to -0.9 ns), so we clock the twelve banks about 0.8 ns
+ahead of the registers around them, which leaves the input paths more
+than 10 ns and removes most of the hold shortfall. The BIST data and
+compare are one bit each, copied to all 64 pins inside the wrapper, so
+each bank has about 154 input pins to hold-fix (11 + 64 + 64 + 2 functional,
+11 + 2 BIST), some 1,850 in all. The delay cells that still follow are
+counted in the cell estimate.
+
+Search cycles. A pass covers ``CORR_LANES`` candidates over the
+128 x 96 window in 12,288 cycles, and ceil(289 / L) passes are needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes L
+     - Passes
+     - Compute cycles
+     - Limit 240,000 x 16 / L
+     - Left for overheads
+   * - 8
+     - 37
+     - 454,656
+     - 480,000
+     - 25,344
+   * - 16
+     - 19
+     - 233,472
+     - 240,000
+     - 6,528
+   * - 24
+     - 13
+     - 159,744
+     - 160,000
+     - 256
+
+Under four cycles of overhead a window row remain at 16 lanes, so each
+reference row runs through a double-buffered delay line, and at 24 lanes
+the next pass's first rows must be fetched during the last row of the
+current pass.
+
+BIST cycles. Two groups of six banks, 2,048 words and 10 operations a word,
+take 40,960 cycles plus the set-up and the idle cycles around each change
+of ``A_BIST_EN``, against 45,000.
+
+Pixel latency. Nine core cycles from the FIFO read to the output register
+(see Pipelines), against 12.
+
+Sum store. One pixel every two cycles, a read and a write, so a band of
+1,920 pixels takes 3,840 cycles.

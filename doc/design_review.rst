@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A
+second reading of the plan added four cases (S1 to S4). Every finding
+below had a failing case. The last column names the testbench run
+(``+test=NAME``) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A synchronizer on ``spi_sclk`` releases the SPI reset two edges
+       into the host's first frame, so that frame is decoded from bit 5.
+       A ``rst_n`` pulse in mid-frame restarts decoding two edges later.
+     - serious
+     - The SPI shift register and bit counter are cleared asynchronously
+       while ``spi_cs_n`` is high or ``rst_n`` low, with no synchronizer. A
+       frame is decoded only from a falling ``spi_cs_n``. The interface
+       gives the least time from ``rst_n`` rising to the first frame.
+     - ``resets``
+   * - R2
+     - A BIST start in mid-frame holds every bank for 41,000 cycles, so the
+       FIFO overflows and framing breaks. With ``freeze`` high a stopped
+       solve never goes idle and the BIST never starts.
+     - serious
+     - A BIST start waits for ``vin_fv`` low and an empty FIFO, aborts any
+       learning cycle including a frozen solve, and closes the video port
+       without flagging overflow or frame errors. The port reopens at the
+       first frame start after the stores are initialized again.
+     - ``bist``
+   * - R3
+     - With N = 1 the determinant is zero for every pixel, with N = 2 it is
+       near zero on flat areas, border pixels reach n = 0, and lowering N
+       mid-band below the count lets n wrap at 16.
+     - serious
+     - N is 2 to 15 and latched at band start, the band is solved once its
+       count reaches N, n saturates at 15, a pixel with n = 0 keeps its
+       coefficients, and below the determinant threshold only the offset
+       is updated.
+     - ``learning``, model tests
+   * - R4
+     - SRAM input hold was budgeted at the fast corner. At the slow corner
+       every one of the bank input pins misses by about 0.75 ns, which
+       would need thousands of delay cells.
+     - serious
+     - The banks are clocked about 0.8 ns ahead of their registers, which
+       the negative input setup allows and which also helps the read path.
+       The remaining hold cells are counted.
+     - clock-tree and hold runs (runs/)
+   * - R5
+     - At 19 to 24 lanes a fixed four-slot stream schedule stretches each
+       row to 144 cycles and the search misses its budget.
+     - serious
+     - One arbiter per bank, a word FIFO per stream, and the next pass's
+       first rows fetched during the current pass's last row.
+     - unit run of the correlation at 8, 16 and 24 lanes
+   * - R6
+     - y = 16383.5 or 16383.75 rounds to 16384, which wraps to 0 in 14 bits.
+     - minor
+     - Saturate after rounding.
+     - ``correction``
+   * - R7
+     - A register read needs about 46 ns and a coefficient read about 80 ns,
+       but mode 0 leaves 50 ns between the last address bit and the first
+       data bit.
+     - minor
+     - Eight turnaround clocks before read data, and indirect coefficient
+       access with a ready bit.
+     - ``correction``
+   * - R8
+     - In scan shift the flops that drive ``A_BIST_EN``, ``A_MEN`` and
+       ``A_BIST_MEN`` toggle every 40 ns.
+     - minor
+     - ``pyr_sram`` holds ``A_MEN`` and ``A_BIST_MEN`` low while
+       ``test_mode`` is high.
+     - scan shift simulation
+   * - R9
+     - With the only generated clock on the ``vout_pclk`` port, the output
+       registers are unclocked in timing.
+     - minor
+     - A divide-by-4 generated clock on the test multiplexer after the
+       divider, and the port clock generated from it.
+     - early sign-off check
+   * - R10
+     - The ``vout_lv`` idle pattern was misstated.
+     - minor
+     - The interface document gives the rule.
+     - ``video``
+   * - R11
+     - The frame-buffer slot base was ambiguous.
+     - minor
+     - 0 for slot A and 960 for slot B within each bank.
+     - ``workload``
+   * - S1
+     - Temporal noise in y enters Syy but not Syt, so every fitted slope is
+       biased below one. At 20 counts of scene variation and 2 of noise,
+       100 visits at full step leave 37% of the gain.
+     - serious
+     - After band 9 the solver rescales all gains to a mean of one about
+       the fixed output level 8192.
+     - model test of contrast over hundreds of noisy band visits
+   * - S2
+     - ``spi_cs_n`` may rise 0 to 45 ns after the last clock edge, which
+       clears the shift register before the core has taken the write.
+     - serious
+     - The last edge copies address and data into holding registers that
+       only ``rst_n`` clears, and flips a toggle that the core
+       synchronizes.
+     - ``spi``
+   * - S3
+     - Coefficients loaded over SPI during a frozen solve receive the old
+       fit on top when the solve resumes.
+     - serious
+     - A host coefficient write aborts the learning cycle, waits for any
+       solver write in flight, and clears the active band's sums and count.
+     - ``spi``
+   * - S4
+     - No mode times scan capture, in which ``clk`` reaches every domain
+       through the test multiplexers and a FIFO pointer feeds a core
+       synchronizer on the same edge.
+     - serious
+     - The ``shift`` mode leaves ``scan_en`` free, so scan and functional
+       inputs are both timed at 40 ns, with no asynchronous exceptions.
+     - ``shift`` mode of the sign-off timing
