@@ -17,3 +17,200 @@ module pyr_vin (
     output logic        overflow,       // one-cycle pulse for each dropped pixel burst
     output logic        fv_level        // vin_fv synchronized to clk
 );
+
+    // PORT REGISTERS
+    logic [13:0] data_q;
+    logic        fv_q;
+    logic        lv_q;
+    logic        fv_last_q;
+
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            data_q <= '0;
+            fv_q <= 1'b0;
+            lv_q <= 1'b0;
+            fv_last_q <= 1'b0;
+        end else begin
+            data_q <= vin_data;
+            fv_q <= vin_fv;
+            lv_q <= vin_lv;
+            fv_last_q <= fv_q;
+        end
+    end
+
+    // FRAME ACCEPTANCE
+    logic open_sync;
+    logic fv_rise;
+    logic frame_taken_q;
+    logic accepting;
+    logic pixel_in;
+
+    pyr_sync u_open_sync (
+        .clk   (pclk),
+        .rst_n (prst_n),
+        .d     (port_open),
+        .q     (open_sync)
+    );
+
+    assign fv_rise = fv_q & ~fv_last_q;
+    assign accepting = open_sync & (frame_taken_q | fv_rise);
+    assign pixel_in = fv_q & lv_q & accepting;
+
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            frame_taken_q <= 1'b0;
+        end else if (!open_sync) begin
+            frame_taken_q <= 1'b0;
+        end else if (fv_rise) begin
+            frame_taken_q <= 1'b1;
+        end
+    end
+
+    // START AND END TAGS
+    // A pixel waits here for one pixel clock, because its end-of-line tag depends on the next sample.
+    logic        first_q;
+    logic        pend_valid_q;
+    logic        pend_sof_q;
+    logic [13:0] pend_data_q;
+    logic        pend_eol;
+
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            first_q <= 1'b1;
+        end else if (!fv_q) begin
+            first_q <= 1'b1;
+        end else if (pixel_in) begin
+            first_q <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            pend_valid_q <= 1'b0;
+            pend_sof_q <= 1'b0;
+            pend_data_q <= '0;
+        end else begin
+            pend_valid_q <= pixel_in;
+            if (pixel_in) begin
+                pend_sof_q <= first_q;
+                pend_data_q <= data_q;
+            end
+        end
+    end
+
+    assign pend_eol = ~(fv_q & lv_q);
+
+    // FIFO WRITE SIDE
+    logic [15:0][15:0] mem_q;
+    logic [4:0]        wr_bin_q;
+    logic [4:0]        wr_gray_q;
+    logic [4:0]        wr_bin_next;
+    logic [4:0]        rd_gray_sync;
+    logic              full;
+    logic              write;
+    logic              drop;
+
+    assign full = (wr_gray_q == {~rd_gray_sync[4:3], rd_gray_sync[2:0]});
+    assign write = pend_valid_q & ~full;
+    assign drop = pend_valid_q & full;
+    assign wr_bin_next = wr_bin_q + 5'd1;
+
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            mem_q <= '0;
+            wr_bin_q <= '0;
+            wr_gray_q <= '0;
+        end else if (write) begin
+            mem_q[wr_bin_q[3:0]] <= {pend_sof_q, pend_eol, pend_data_q};
+            wr_bin_q <= wr_bin_next;
+            wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
+        end
+    end
+
+    // OVERFLOW TOGGLE
+    logic dropping_q;
+    logic drop_toggle_q;
+
+    always_ff @(posedge pclk or negedge prst_n) begin
+        if (!prst_n) begin
+            dropping_q <= 1'b0;
+            drop_toggle_q <= 1'b0;
+        end else begin
+            if (drop) begin
+                dropping_q <= 1'b1;
+            end else if (write) begin
+                dropping_q <= 1'b0;
+            end
+            if (drop && !dropping_q) begin
+                drop_toggle_q <= ~drop_toggle_q;
+            end
+        end
+    end
+
+    // POINTER CROSSINGS
+    logic [4:0] rd_bin_q;
+    logic [4:0] rd_gray_q;
+    logic [4:0] wr_gray_sync;
+
+    for (genvar i = 0; i < 5; i++) begin : g_ptr_sync
+        pyr_sync u_rd_sync (
+            .clk   (pclk),
+            .rst_n (prst_n),
+            .d     (rd_gray_q[i]),
+            .q     (rd_gray_sync[i])
+        );
+        pyr_sync u_wr_sync (
+            .clk   (clk),
+            .rst_n (rst_n),
+            .d     (wr_gray_q[i]),
+            .q     (wr_gray_sync[i])
+        );
+    end
+
+    // FIFO READ SIDE
+    // The head entry was written at least two core cycles before its pointer update arrives here, and it is stable when read.
+    logic [4:0] rd_bin_next;
+
+    assign fifo_empty = (rd_gray_q == wr_gray_sync);
+    assign fifo_data = mem_q[rd_bin_q[3:0]];
+    assign rd_bin_next = rd_bin_q + 5'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_bin_q <= '0;
+            rd_gray_q <= '0;
+        end else if (fifo_rd && !fifo_empty) begin
+            rd_bin_q <= rd_bin_next;
+            rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
+        end
+    end
+
+    // CORE SIDE FLAGS
+    logic drop_toggle_sync;
+    logic drop_toggle_last_q;
+
+    pyr_sync u_drop_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (drop_toggle_q),
+        .q     (drop_toggle_sync)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_toggle_last_q <= 1'b0;
+        end else begin
+            drop_toggle_last_q <= drop_toggle_sync;
+        end
+    end
+
+    assign overflow = drop_toggle_sync ^ drop_toggle_last_q;
+
+    pyr_sync u_fv_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (fv_q),
+        .q     (fv_level)
+    );
+
+endmodule
