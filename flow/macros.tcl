@@ -1,0 +1,88 @@
+source flow/kit.tcl
+read_db $build/floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+# BANKS
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {u_bank_([cfs][0-9])\\?/u_macro$} [$inst getName] -> bank]} {
+        dict set banks $bank $inst
+    }
+}
+if {[dict size $banks] != 12} {
+    stop_flow "found [dict size $banks] SRAM banks, expected 12"
+}
+set master [[dict get $banks c0] getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+
+# ROWS OF THREE
+# Rows 1 and 3 are flipped (FS) so that their pins face up into channels A and B, and rows 2 and 4 face down into
+# the same channels. Between rows 2 and 3 the banks stand back to back.
+set west_margin 30.0
+set column_gap 60.0
+set row_y [dict create \
+    1 40.0 \
+    2 [expr {40.0 + $height + 360.0}] \
+    3 [expr {40.0 + 2 * $height + 360.0 + 60.0}] \
+    4 [expr {40.0 + 3 * $height + 360.0 + 60.0 + 420.0}]]
+set rows {
+    1 MX {c0 c1 c2}
+    2 R0 {c3 c4 f4}
+    3 MX {f0 f1 f2}
+    4 R0 {f3 s0 s1}
+}
+foreach {row orientation names} $rows {
+    set y [expr {$core_y + round([dict get $row_y $row] / 3.78) * 3.78}]
+    foreach name $names column {0 1 2} {
+        set offset [expr {$west_margin + $column * ($width + $column_gap)}]
+        set x [expr {$core_x + round($offset / 0.48) * 0.48}]
+        place_macro -macro_name [[dict get $banks $name] getName] -location [list $x $y] -orientation $orientation
+    }
+}
+
+# HALOS
+# No rows within 20 um of a bank, so that its pin edge stays free for the router and no cell sits in a sliver.
+cut_rows -halo_width_x 20 -halo_width_y 20
+
+# RESERVED SQUARE
+# The 400 um square at the core's north-east corner is kept for the process monitor and temperature sensor.
+set reserved [list [expr {$core_right - 400.0}] [expr {$core_top - 400.0}] $core_right $core_top]
+create_blockage -region $reserved
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value $reserved {expr {round($value * $dbu)}}]
+}
+
+# LEGALITY
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set placed {}
+dict for {name inst} $banks {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        stop_flow "bank $name lies outside the core"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+        stop_flow "bank $name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        stop_flow "bank $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $placed {
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            stop_flow "banks $name and $other overlap"
+        }
+    }
+    lappend placed $name $box
+    $inst setPlacementStatus FIRM
+}
+
+write_db $build/macros.odb
