@@ -25,24 +25,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 11.428, "target_ns": 11.428},
-    {"port": "vin_pclk", "period_ns": 50.0, "target_ns": 50.0},
-    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    },
+    {
+      "port": "vin_pclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "pyr_tb",
-    "files": ["tb/pyr_tb_pkg.sv", "tb/pyr_tb.sv"],
+    "files": [
+      "tb/pyr_tb_pkg.sv",
+      "tb/pyr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=correction",
+      "+test=bist",
+      "+test=bist_frozen",
+      "+test=resets",
+      "+test=learning",
+      "+test=rejects",
+      "+test=video",
+      "+test=review"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pyrite_model.py",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

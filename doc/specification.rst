@@ -267,7 +267,7 @@ For each pixel of the band, with all quantities as exact integers::
     cov = n * Syt - Sy * St
 
     if n == 0:           no change to g and o
-    if det >= DET_THR * 65536:                 (full fit)
+    if det > 0 and det >= DET_THR * 65536:     (full fit)
         a = floor(cov * 16384 / det), then limited to 8192 .. 24576
         b = floor((St * 16384 - a * Sy) / (n * 16384))
     else:                                      (offset only)

@@ -1,6 +1,6 @@
 // Core: clocks, resets, the twelve banks and every unit.
 module pyr_core #(
-    parameter int CORR_LANES = 16
+    parameter int CORR_LANES = 8
 ) (
     input  logic [13:0] vin_data,
     input  logic        vin_pclk,

@@ -1,6 +1,6 @@
 // Shift search by sum of absolute differences, with sub-pixel fit and tests.
 module pyr_corr #(
-    parameter int CORR_LANES = 16
+    parameter int CORR_LANES = 8
 ) (
     input  logic        clk,            // gated, running while busy
     input  logic        rst_n,

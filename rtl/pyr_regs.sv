@@ -1,6 +1,6 @@
 // Register file, status and interrupt.
 module pyr_regs #(
-    parameter int CORR_LANES = 16
+    parameter int CORR_LANES = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,          // hard reset only
