@@ -33,3 +33,36 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SCAN SHIFT PORT BUDGETS
+# The tester's budgets against the 40 ns shift clock; the operating budgets stand in the limits.
+[[timing.port]]
+name = "vin_*"
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+
+[[timing.port]]
+name = "vout_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "irq"
+load_ff = 10000
