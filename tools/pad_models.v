@@ -7,9 +7,9 @@ module sg13g2_IOPadOut16mA (input c2p, output pad);
     assign pad = c2p;
 endmodule
 
-// A released pin reads low here, which still compares both the data and the enable.
+// The three-state pad stays a box in both designs, so that its data and its enable are compared at its pins.
+(* blackbox *)
 module sg13g2_IOPadTriOut16mA (input c2p, input c2p_en, output pad);
-    assign pad = c2p_en & c2p;
 endmodule
 
 module sg13g2_IOPadVdd ();

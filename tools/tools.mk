@@ -5,28 +5,29 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 
 # EQUIVALENCE
-# The checker takes pads from Liberty as boxes, which would stop the reset and the scan and test constants at the
-# pins. The reference, the netlist and the synthesis stages that guide the search therefore all read the pads as
-# plain logic from tools/pad_models.v.
+# The checker takes pads from Liberty as boxes, which would stop the reset and the held inputs at the pad pins.
+# The reference, the netlist and the synthesis stages that guide the search therefore all read the pads from
+# tools/pad_models.v, as plain logic but for the three-state pad, which stays a box there.
 # It refuses inputs in its working folder and paths through a link, so it runs in the real folder with its inputs
-# one level down.
+# one level down. Only exit 0 is a pass. An undecided run (exit 2) fails like a difference.
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 
-$(EQUIV_DIR)/pass: $(BUILD)/place.v $(BUILD)/synth/pyr_chip.v tools/equiv.yaml tools/equiv_netlist.py tools/pad_models.v
+$(EQUIV_DIR)/pass: $(BUILD)/place.v $(BUILD)/synth/pyr_chip.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.py \
+		tools/pad_models.v
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+	mkdir -p $(EQUIV_DIR)/in/stages
 	gatesyn ref --top pyr_chip $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
-		--findings $(EQUIV_DIR)/in/findings.txt tools/pad_models.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+		--findings $(EQUIV_DIR)/in/findings.txt tools/pad_models.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| (tail -20 $(EQUIV_DIR)/ref.log; false)
 	python3 tools/equiv_netlist.py $(BUILD)/place.v $(EQUIV_DIR)/in/net.v
 	cp tools/pad_models.v $(EQUIV_DIR)/in/pad_models.v
-	mkdir -p $(EQUIV_DIR)/in/stages
 	cp $(BUILD)/synth/stages/* $(EQUIV_DIR)/in/stages/
 	for stage in $(EQUIV_DIR)/in/stages/*.v; do \
 		python3 tools/equiv_netlist.py $$stage $$stage && cat tools/pad_models.v >> $$stage || exit 1; \
 	done
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1; \
-		status=$$?; tail -3 equiv.log; test $$status -eq 0
+		status=$$?; grep -h -e 'diagnosis:' -e 'Verdict' equiv.log; test $$status -eq 0
 	touch $@
