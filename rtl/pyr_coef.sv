@@ -180,9 +180,10 @@ module pyr_coef (
     logic [63:0] sol_word_data;
     logic [63:0] host_word_data;
 
-    assign corr_word_data = bank_rdata[corr_bank_q[2]];
-    assign sol_word_data = bank_rdata[sol_bank_q[2]];
-    assign host_word_data = bank_rdata[host_bank_q];
+    // Bank numbers above 4 never occur; they read zero so that the selection is defined everywhere.
+    assign corr_word_data = (corr_bank_q[2] < 3'd5) ? bank_rdata[corr_bank_q[2]] : '0;
+    assign sol_word_data = (sol_bank_q[2] < 3'd5) ? bank_rdata[sol_bank_q[2]] : '0;
+    assign host_word_data = (host_bank_q < 3'd5) ? bank_rdata[host_bank_q] : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
