@@ -546,7 +546,6 @@ module pyr_core #(
         .cs_n      (spi_cs_n),
         .mosi      (spi_mosi),
         .spi_rst_n (rst_n),
-        .test_mode (test_mode),
         .miso      (spi_miso),
         .miso_en   (spi_miso_en),
         .clk       (clk),

@@ -5,7 +5,6 @@ module pyr_spi (
     input  logic        cs_n,
     input  logic        mosi,
     input  logic        spi_rst_n,      // rst_n from the pad, or the tester's reset
-    input  logic        test_mode,
     output logic        miso,
     output logic        miso_en,
 
@@ -23,8 +22,8 @@ module pyr_spi (
     // FRAME ARMING
     // A frame is decoded only if cs_n was seen high after the last reset, so
     // the tail of a frame cut by rst_n is never taken as a new command. The
-    // arm flag only rises while cs_n is high and the frame logic is held.
-    // Test mode masks it, so that scan shift never resets the frame logic.
+    // flag gates the decode and not the reset: it changes only while cs_n is
+    // high, when sclk is still.
     logic cs_n_sync;
     logic armed_q;
     logic frame_rst_n;
@@ -44,7 +43,7 @@ module pyr_spi (
         end
     end
 
-    assign frame_rst_n = spi_rst_n & ~cs_n & (armed_q | test_mode);
+    assign frame_rst_n = spi_rst_n & ~cs_n;
 
     // SHIFT REGISTER AND BIT COUNTER
     logic [5:0]  bit_count;         // rising edges in this frame, stops at 32
@@ -53,8 +52,8 @@ module pyr_spi (
     logic        header_edge;
     logic        last_write_edge;
 
-    assign header_edge = (bit_count == 6'd7);
-    assign last_write_edge = (bit_count == 6'd23) && !shift_q[22];
+    assign header_edge = armed_q && (bit_count == 6'd7);
+    assign last_write_edge = armed_q && (bit_count == 6'd23) && !shift_q[22];
 
     always_ff @(posedge sclk or negedge frame_rst_n) begin
         if (!frame_rst_n) begin

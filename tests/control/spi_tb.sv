@@ -15,7 +15,6 @@ module spi_tb;
     pyr_reset_sync u_reset_sync (
         .clk       (clk),
         .rst_in_n  (rst_pad_n),
-        .test_mode (1'b0),
         .rst_out_n (rst_n)
     );
 
@@ -37,7 +36,6 @@ module spi_tb;
         .cs_n      (cs_n),
         .mosi      (mosi),
         .spi_rst_n (rst_pad_n),
-        .test_mode (1'b0),
         .miso      (miso),
         .miso_en   (miso_en),
         .clk       (clk),
