@@ -9,7 +9,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place ci-flow early check-floorplan equiv ci clean FORCE
+.PHONY: synth floorplan place ci-flow early check-floorplan equiv model-test ci clean FORCE
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs changes. Each stamp holds the checksums of those inputs and
@@ -78,8 +78,12 @@ check-floorplan: $(BUILD)/place.def
 
 equiv: $(EQUIV_DIR)/pass
 
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
 ci:
-	signoff run signoff/pyrite.toml --only lock,design,bench
+	signoff run signoff/pyrite.toml --only lock,design,bench,mutants
+	$(MAKE) model-test
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -87,3 +91,59 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# BACK END
+.PHONY: stitch cts route finish gds layout-image
+
+$(BUILD)/stitch.sum: $(BUILD)/place.odb flow/kit.tcl flow/stitch.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/cts.sum: $(BUILD)/stitch.odb flow/corners.tcl flow/cts.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/route.sum: $(BUILD)/cts.odb flow/corners.tcl flow/route.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/finish.sum: $(BUILD)/route.odb flow/corners.tcl flow/finish.tcl FORCE
+	$(stamp)
+
+$(BUILD)/stitch.odb $(BUILD)/reports/chains.txt &: $(BUILD)/stitch.sum
+	$(call layout,stitch)
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call layout,cts)
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call layout,route)
+$(BUILD)/final/pyr_chip.def $(BUILD)/final/pyr_chip.v $(BUILD)/final/fill.args $(BUILD)/final/sealring.args &: $(BUILD)/finish.sum
+	$(call layout,finish)
+
+# GDS
+# The routed DEF is streamed with the kit's cell, pad and SRAM layouts, then the seal ring and the fill are added
+# to its top cell.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_LEF = $(addprefix $(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
+          RM_IHPSG13_1P_2048x64_c2_bm_bist.lef)
+GDS_CELLS = $(addprefix $(PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
+            RM_IHPSG13_1P_2048x64_c2_bm_bist.gds)
+
+$(BUILD)/final/pyr_chip.gds: $(BUILD)/final/pyr_chip.def $(BUILD)/final/fill.args $(BUILD)/final/sealring.args \
+		scripts/stream_gds.py scripts/fill.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< $(addprefix --lef ,$(GDS_LEF)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--map $(PLATFORM)/sg13g2.map --allow-empty RM_IHPSG13_1P_BITKIT_16x2_ --top pyr_chip \
+		--out $(BUILD)/final/streamed.gds > $(BUILD)/logs/gds.log 2>&1 || (tail $(BUILD)/logs/gds.log; false)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+		$$(cat $(BUILD)/final/sealring.args) -rd input=$(BUILD)/final/streamed.gds \
+		-rd output=$(BUILD)/final/sealed.gds >> $(BUILD)/logs/gds.log 2>&1 || (tail $(BUILD)/logs/gds.log; false)
+	$(PYTHON_EXE) scripts/fill.py --gds $(BUILD)/final/sealed.gds --top pyr_chip $$(cat $(BUILD)/final/fill.args) \
+		--macro RM_IHPSG13_1P_2048x64_c2_bm_bist --out $@ >> $(BUILD)/logs/gds.log 2>&1 || (tail $(BUILD)/logs/gds.log; false)
+	rm $(BUILD)/final/streamed.gds $(BUILD)/final/sealed.gds
+
+$(BUILD)/reports/layout.png: $(BUILD)/final/pyr_chip.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 || (tail $(BUILD)/logs/image.log; false)
+
+stitch: $(BUILD)/stitch.odb
+	awk -F'\t' 'NR > 1 {count[$$1 " " $$3]++} END {for (key in count) print key, count[key]}' $(BUILD)/reports/chains.txt | sort
+cts: $(BUILD)/cts.odb
+	cat $(BUILD)/reports/cts.rpt
+route: $(BUILD)/route.odb
+	cat $(BUILD)/reports/route.rpt
+finish: $(BUILD)/final/pyr_chip.def
+	cat $(BUILD)/reports/finish.rpt
+gds: $(BUILD)/final/pyr_chip.gds
+layout-image: $(BUILD)/reports/layout.png

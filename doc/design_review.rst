@@ -35,7 +35,7 @@ below had a failing case. The last column names the testbench run
        learning cycle including a frozen solve, and closes the video port
        without flagging overflow or frame errors. The port reopens at the
        first frame start after the stores are initialized again.
-     - ``bist``
+     - ``bist``, ``bist_frozen``
    * - R3
      - With N = 1 the determinant is zero for every pixel, with N = 2 it is
        near zero on flat areas, border pixels reach n = 0, and lowering N
@@ -45,7 +45,7 @@ below had a failing case. The last column names the testbench run
        count reaches N, n saturates at 15, a pixel with n = 0 keeps its
        coefficients, and below the determinant threshold only the offset
        is updated.
-     - ``learning``, model tests
+     - ``learning``, ``rejects``, model tests
    * - R4
      - SRAM input hold was budgeted at the fast corner. At the slow corner
        every one of the bank input pins misses by about 0.75 ns, which
@@ -106,7 +106,8 @@ below had a failing case. The last column names the testbench run
      - serious
      - After band 9 the solver rescales all gains to a mean of one about
        the fixed output level 8192.
-     - model test of contrast over hundreds of noisy band visits
+     - model test of contrast over hundreds of noisy band visits, solver
+       unit bench
    * - S2
      - ``spi_cs_n`` may rise 0 to 45 ns after the last clock edge, which
        clears the shift register before the core has taken the write.
@@ -114,14 +115,14 @@ below had a failing case. The last column names the testbench run
      - The last edge copies address and data into holding registers that
        only ``rst_n`` clears, and flips a toggle that the core
        synchronizes.
-     - ``spi``
+     - ``review``, SPI unit bench
    * - S3
      - Coefficients loaded over SPI during a frozen solve receive the old
        fit on top when the solve resumes.
      - serious
      - A host coefficient write aborts the learning cycle, waits for any
        solver write in flight, and clears the active band's sums and count.
-     - ``spi``
+     - ``review``
    * - S4
      - No mode times scan capture, in which ``clk`` reaches every domain
        through the test multiplexers and a FIFO pointer feeds a core

@@ -862,9 +862,13 @@ module pyr_tb;
     endtask
 
     // WORKLOAD
-    localparam int WORKLOAD_PROBES = 8;
-    localparam int PROBE_ROWS [WORKLOAD_PROBES] = '{0, 0, 3, 5, 8, 11, 11, 11};
-    localparam int PROBE_COLUMNS [WORKLOAD_PROBES] = '{0, 159, 17, 80, 121, 0, 158, 159};
+    localparam int WORKLOAD_PROBES = 28;
+    localparam int PROBE_ROWS [WORKLOAD_PROBES] = '{0, 0, 3, 5, 8, 11, 11, 11,
+                                                    2, 2, 3, 3, 4, 4, 5, 5, 6, 6,
+                                                    7, 7, 8, 8, 9, 9, 10, 10, 11, 11};
+    localparam int PROBE_COLUMNS [WORKLOAD_PROBES] = '{0, 159, 17, 80, 121, 0, 158, 159,
+                                                       30, 110, 41, 97, 52, 133, 63, 24, 74, 140,
+                                                       85, 36, 96, 147, 107, 58, 118, 69, 129, 12};
 
     task automatic run_workload();
         logic [15:0] id;
@@ -1397,6 +1401,21 @@ module pyr_tb;
         reg_write(REG_STATUS, FRAME_ERROR);
         if (irq !== 1'b0) begin
             fail("irq stays high after frame_error was cleared");
+        end
+
+        // pixels faster than the output slots overflow the FIFO
+        reg_write(REG_IRQ_EN, FIFO_OVERFLOW);
+        set_pixel_clock(25.0);
+        queue_frame(WORKLOAD_FRAME + 1, 1'b0);
+        wait_camera_idle("frame at 40 MHz");
+        wait_irq("FIFO overflow");
+        reg_read(REG_STATUS, status);
+        if ((status & FIFO_OVERFLOW) == 0) begin
+            fail($sformatf("STATUS 0x%04h after a frame at 40 MHz", status));
+        end
+        reg_write(REG_STATUS, FIFO_OVERFLOW | FRAME_ERROR);
+        if (irq !== 1'b0) begin
+            fail("irq stays high after fifo_overflow was cleared");
         end
     endtask
 
