@@ -82,7 +82,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 ci:
-	signoff run signoff/pyrite.toml --only lock,design,bench,mutants
+	signoff run signoff/pyrite.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) model-test
 	$(MAKE) ci-flow
 	$(MAKE) equiv

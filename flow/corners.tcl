@@ -1,0 +1,35 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build build/flow
+
+# CORNERS
+# From the clock tree on, hold is repaired at the fast corner while setup is held at the slow one.
+define_corners slow fast
+foreach {corner stdcell io sram} {
+    slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C
+    fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C
+} {
+    foreach library [list $stdcell $io $sram] {
+        read_liberty -corner $corner $platform/lib/$library.lib
+    }
+}
+
+set_thread_count 4
+
+proc stop_flow {message} {
+    puts stderr "FLOW ERROR: $message"
+    exit 1
+}
+
+# Worst and total negative slack of each check at each corner, one line a figure.
+proc report_slacks {output prefix} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+            set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+            puts $output "${prefix}${check}_worst_slack_${corner}_ns [format %.3f $worst]"
+            puts $output "${prefix}${check}_wns_${corner}_ns [format %.3f [expr {min($worst, 0.0)}]]"
+            puts $output "${prefix}${check}_tns_${corner}_ns [format %.3f $total]"
+        }
+    }
+}
