@@ -27,9 +27,12 @@ set outside [at_mean_arrival clk]
 set tester_inputs [get_ports {vin_data[*] vin_fv vin_lv spi_mosi scan_en}]
 set_input_delay {*}$outside -max 16.0 $tester_inputs
 set_input_delay {*}$outside -min 2.0 $tester_inputs
-set tester_outputs [get_ports {vout_data[*] vout_fv vout_lv spi_miso}]
+set tester_outputs [get_ports {vout_data[*] vout_fv vout_lv}]
 set_output_delay {*}$outside -max 16.0 $tester_outputs
 set_output_delay {*}$outside -min 0.0 $tester_outputs
+# The SPI output is no scan output and launches on the falling edge, so the tester strobes it at the end of the cycle.
+set_output_delay {*}$outside -max 8.0 [get_ports spi_miso]
+set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 
 # ASYNCHRONOUS CONTROL PINS
 # The tester changes the reset, freeze and chip select only between patterns, so they keep the operating bound in place of a budget.

@@ -57,12 +57,90 @@ modes = ["shift"]
 output_ns = [0.0, 16.0]
 load_ff = 10000
 
+# The SPI output is no scan output and launches on the falling edge; the tester strobes it at the end of the cycle.
 [[timing.port]]
 name = "spi_miso"
 modes = ["shift"]
-output_ns = [0.0, 16.0]
+output_ns = [0.0, 8.0]
 load_ff = 10000
 
 [[timing.port]]
 name = "irq"
 load_ff = 10000
+
+# PLATFORM VIEWS
+# The kit's own lists leave out the pad ring, which this chip places itself: the I/O cells and the flow
+# platform's bond pad, with no logic, join the cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester drives every reset directly between patterns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "freeze"]
+to = ["u_core.u_spi.u_cs_sync.meta_q", "u_core.u_freeze_sync.meta_q"]
+reason = "outside pins, synchronized into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_seq.port_open", "u_core.u_spi.rd_toggle", "u_core.u_spi.wr_toggle", "u_core.u_vin.drop_toggle_q", "u_core.u_vin.fv_q", "u_core.u_vin.rd_gray_q", "u_core.u_vin.wr_gray_q"]
+reason = "FIFO Gray pointers, request and overflow toggles and levels, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_vin.mem_q", "u_core.u_spi.wr_data_hold", "u_core.u_spi.wr_addr_hold", "u_core.u_spi.rd_addr_hold"]
+reason = "FIFO entries are read only behind the synchronized write pointer, and the SPI holding registers only after their synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "spi_cs_n"]
+to = ["u_core.u_spi.wr_toggle", "u_core.u_spi.wr_addr_hold", "u_core.u_spi.wr_data_hold", "u_core.u_spi.rd_toggle", "u_core.u_spi.rd_addr_hold", "u_core.u_spi.bit_count", "u_core.u_spi.miso_shift_q", "u_core.u_spi.read_frame_q", "u_core.u_spi.shift_q"]
+reason = "the SPI clock runs only during transfers, so its flops are cleared asynchronously by the pads with no synchronizer; a frame is decoded only from a falling chip select (design review R1)"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_spi.armed_q"]
+reason = "the arm flag changes only while spi_cs_n is high, when the SPI clock is still"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regs.rd_data"]
+to = ["u_core.u_spi.miso_shift_q"]
+reason = "the core loads the read word within six core cycles of the 8th rising edge and the slave takes it eight SPI clocks later, after the 16th"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n", "u_core.soft_reset_q"]
+reason = "chip and soft reset, asserted asynchronously and released through a synchronizer in each domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains are stitched after placement; they end on the video output registers, so no port is added"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches between scan chain segments on different clock trees"
+
+# PAD PINS
+# The board's 10 pF lies beyond the output pads' Liberty limits, though inside their tables.
+[[timing.macro_pin]]
+name = ["u_pad_vout_*/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad"]
+reason = "board load of 10 pF from the specification, within the range of the pad's delay tables"
+
+[decks]
+extra_rules = false
