@@ -186,6 +186,7 @@ module pyr_tb;
     int          spi_frames = 0;
     longint      spi_write_cycle = 0;
     bit          spi_early_cs = 1'b0;          // next frame: spi_cs_n rises 10 ns after the last rising edge
+    bit          spi_hold_for_irq = 1'b0;      // next read: spi_sclk stays high after the 16th rising edge until irq rises
 
     task automatic spi_frame(input logic [31:0] pattern, input int clocks, output logic [15:0] received);
         bit miso_ok;
@@ -209,6 +210,11 @@ module pyr_tb;
             if (i == 23) begin
                 spi_write_cycle = cycles_at($realtime);
             end
+            if (spi_hold_for_irq && clocks == 32 && i == 15) begin
+                waiting_for = "irq with spi_sclk held high";
+                wait (irq === 1'b1);
+                waiting_for = "";
+            end
             if (spi_early_cs && i == clocks - 1) begin
                 #10.0;
                 spi_sclk = 1'b0;
@@ -223,6 +229,7 @@ module pyr_tb;
             spi_cs_n = 1'b1;
         end
         spi_early_cs = 1'b0;
+        spi_hold_for_irq = 1'b0;
         spi_mosi = 1'b0;
         #(SPI_HALF);
         if (!miso_ok && rst_n) begin
@@ -317,6 +324,7 @@ module pyr_tb;
         int  column;
         real sampled;
         int  segment;
+        bit  cut_end;                            // last pixel of a frame cut short
     } pixel_t;
 
     frame_request_t frame_queue [$];
@@ -333,6 +341,7 @@ module pyr_tb;
     int             frame_trail = 4;
     int             frame_blank = 40;
     int             short_line = -1;
+    int             frame_rows = HEIGHT;         // lines sent before vin_fv falls
     int             switch_row = -1;             // row at which the pixel clock changes
     real            switch_period = 50.0;
     int             frames_sent = 0;
@@ -356,7 +365,7 @@ module pyr_tb;
         camera_busy = 1'b1;
         frame_live = port_open;
         frames_sent++;
-        for (int row = 0; row < HEIGHT; row++) begin
+        for (int row = 0; row < frame_rows; row++) begin
             current_row = row;
             if (video_hold) begin
                 wait (!video_hold);
@@ -386,10 +395,11 @@ module pyr_tb;
                     pixel_queue.push_back('{corrected(int'(vin_data), gain_image[row * WIDTH + column],
                                                      offset_image[row * WIDTH + column]),
                                             frames_sent, row, column, sampled,
-                                            (row == switch_row - 1 && column == WIDTH - 1) ? -1 : segment});
+                                            (row == switch_row - 1 && column == WIDTH - 1) ? -1 : segment,
+                                            frame_rows < HEIGHT && row == frame_rows - 1 && column == WIDTH - 1});
                 end
             end
-            if (row < HEIGHT - 1) begin
+            if (row < frame_rows - 1) begin
                 repeat (line_blank) begin
                     pixel_clock();
                     vin_lv = 1'b0;
@@ -483,7 +493,11 @@ module pyr_tb;
     real    delay_max [4];
     int     delay_count [4];
     bit     out_in_frame = 1'b0;
+    bit     fv_free = 1'b0;                  // vout_fv open after a cut frame, until the next one starts
+    bit     previous_fv = 1'b0;
     bit     monitor_loose = 1'b0;            // no checks, for a broken input frame
+    bit     monitor_drops = 1'b0;            // pixels may be missing, but never reordered or repeated
+    int     drops_matched = 0;
     int     pixels_out = 0;
 
     // Neighbouring pixels of a line leave floor((T - t) / S) to ceil((T + t) / S) slots apart, for an
@@ -531,9 +545,14 @@ module pyr_tb;
                 fail("video output not low while rst_n is low");
             end
             out_in_frame = 1'b0;
+            previous_fv = 1'b0;
             return;
         end
         if (monitor_loose) begin
+            return;
+        end
+        if (monitor_drops) begin
+            check_drop_slot();
             return;
         end
         if (!vout_lv) begin
@@ -542,9 +561,10 @@ module pyr_tb;
             end
             if ($realtime < relax_until) begin
                 out_in_frame = 1'b0;
-            end else if (vout_fv !== out_in_frame) begin
+            end else if (vout_fv !== out_in_frame && !fv_free) begin
                 fail($sformatf("vout_fv is %b on an empty slot %s a frame", vout_fv, out_in_frame ? "inside" : "outside"));
             end
+            previous_fv = vout_fv;
             return;
         end
 
@@ -565,7 +585,11 @@ module pyr_tb;
             if (out_in_frame) begin
                 fail($sformatf("frame %0d began before the previous frame ended", pixel.frame));
             end
+            if (previous_fv && $realtime >= relax_until) begin
+                fail($sformatf("frame %0d began with vout_fv high on the slot before it", pixel.frame));
+            end
             out_in_frame = 1'b1;
+            fv_free = 1'b0;
         end else if (!out_in_frame && $realtime >= relax_until) begin
             fail($sformatf("frame %0d pixel (%0d, %0d) left outside a frame", pixel.frame, pixel.row, pixel.column));
         end
@@ -597,6 +621,33 @@ module pyr_tb;
         if (pixel.row == HEIGHT - 1 && pixel.column == WIDTH - 1) begin
             out_in_frame = 1'b0;
         end
+        if (pixel.cut_end) begin
+            out_in_frame = 1'b0;
+            fv_free = 1'b1;
+        end
+        previous_fv = vout_fv;
+    endfunction
+
+    // The FIFO holds 16 pixels, so a pixel that is still due leaves within about 1 us of its sampling
+    // edge. Older entries were dropped, as were the entries passed over to find the match.
+    function automatic void check_drop_slot();
+        while (pixel_queue.size() > 0 && pixel_queue[0].sampled < slot_edge - 2000.0) begin
+            void'(pixel_queue.pop_front());
+        end
+        if (!vout_lv) begin
+            return;
+        end
+        for (int i = 0; i < pixel_queue.size(); i++) begin
+            if (pixel_queue[i].sampled < slot_edge && vout_data === 14'(pixel_queue[i].expected)) begin
+                repeat (i + 1) begin
+                    void'(pixel_queue.pop_front());
+                end
+                drops_matched++;
+                pixels_out++;
+                return;
+            end
+        end
+        fail($sformatf("pixel 0x%04h left out of order or twice during a FIFO overflow", vout_data));
     endfunction
 
     always @(posedge vout_pclk) begin
@@ -626,6 +677,8 @@ module pyr_tb;
         frame_live = 1'b0;
         port_open = 1'b0;
         out_in_frame = 1'b0;
+        fv_free = 1'b0;
+        previous_fv = 1'b0;
         last_row = -1;
         last_column = -1;
     endfunction
@@ -1360,11 +1413,20 @@ module pyr_tb;
         frame_blank = 0;
         set_pixel_clock(50.0);
         fast = segment;
+
+        // The chip never sees line 119 of a frame cut after three lines. Its vout_fv is left open
+        // until the slot before the next frame, which must be low, and the early start is a frame error.
+        frame_rows = 3;
+        queue_frame(WORKLOAD_FRAME + 2, 1'b0);
+        wait_camera_idle("cut frame");
+        frame_rows = HEIGHT;
         queue_frame(WORKLOAD_FRAME, 1'b0);
         queue_frame(WORKLOAD_FRAME + 1, 1'b0);
         wait_camera_idle("20 MHz frames");
         wait_output_drained("20 MHz frames");
         check_delays(fast, "20 MHz");
+        reg_expect(REG_STATUS, FRAME_ERROR, "frame after a cut frame");
+        reg_write(REG_STATUS, FRAME_ERROR);
 
         // 2 MHz for the first 16 lines, then 20 MHz again
         line_blank = 2;
@@ -1382,7 +1444,7 @@ module pyr_tb;
         check_delays(slow, "2 MHz");
         check_delays(segment, "20 MHz after 2 MHz");
         expect_no_errors("video timing");
-        reg_expect(REG_FRAMES, 16'h0003, "frame count");
+        reg_expect(REG_FRAMES, 16'h0004, "frame count");
 
         // a short line is a frame error
         set_pixel_clock(50.0);
@@ -1391,9 +1453,17 @@ module pyr_tb;
         short_line = 7;
         port_open = 1'b0;
         queue_frame(WORKLOAD_FRAME, 1'b0);
+
+        // A read held after its 16th rising edge until the error raises irq must not show the error,
+        // because the read value is taken before that edge.
+        wait (camera_busy);
+        spi_hold_for_irq = 1'b1;
+        reg_read(REG_STATUS, status);
+        if (status !== 16'h0000) begin
+            fail($sformatf("STATUS read gives 0x%04h, set after its 16th rising edge", status));
+        end
         wait_camera_idle("frame with a short line");
         short_line = -1;
-        wait_irq("frame error");
         reg_read(REG_STATUS, status);
         if (status !== FRAME_ERROR) begin
             fail($sformatf("STATUS 0x%04h after a short line", status));
@@ -1403,11 +1473,24 @@ module pyr_tb;
             fail("irq stays high after frame_error was cleared");
         end
 
-        // pixels faster than the output slots overflow the FIFO
+        // Pixels faster than the output slots overflow the FIFO. With unit gains and zero offsets the
+        // expected value does not depend on the position the chip assigns after a lost line end.
         reg_write(REG_IRQ_EN, FIFO_OVERFLOW);
         set_pixel_clock(25.0);
+        monitor_loose = 1'b0;
+        monitor_drops = 1'b1;
+        port_open = 1'b1;
         queue_frame(WORKLOAD_FRAME + 1, 1'b0);
         wait_camera_idle("frame at 40 MHz");
+        #(2000.0);
+        note($sformatf("frame at 40 MHz: %0d of %0d pixels left in order", drops_matched, PIXELS));
+        if (drops_matched < PIXELS / 4) begin
+            fail($sformatf("only %0d pixels left the chip from a frame at 40 MHz", drops_matched));
+        end
+        // Lost line ends keep the chip short of line 119, so vout_fv may stay high until the next frame.
+        monitor_drops = 1'b0;
+        monitor_loose = 1'b1;
+        forget_video();
         wait_irq("FIFO overflow");
         reg_read(REG_STATUS, status);
         if ((status & FIFO_OVERFLOW) == 0) begin

@@ -60,7 +60,7 @@ def run_pair(chip, previous, current, between):
 def workload():
     texture = scene.textured_scene(seed=11)
     pattern = scene.fixed_pattern(seed=12, gain_spread=0.02, offset_spread=60.0)
-    positions = [(60.0, 50.0), (62.5, 48.75), (61.25, 50.5)]
+    positions = [(60.0, 50.0), (62.5, 48.75), (63.75, 50.5)]
     frames = [scene.cut_frame(texture, x, y, pattern, noise=2.0, seed=13 + index)
               for index, (x, y) in enumerate(positions)]
     for index, raw in enumerate(frames):
@@ -73,6 +73,9 @@ def workload():
     second = run_pair(chip, frames[1], frames[2], [frames[0], frames[1], frames[2]])
     assert second["code"] == pm.ACCEPT, second["code"]
     assert chip.band_solved and chip.band == 1
+    # Pixel (0, 0) must have a target in this cycle. It is the first pixel of the band's walk, which
+    # reaches the sums without waiting behind another pixel, and it is one of the bench's probes.
+    assert second["sx"] >= 0 and second["sy"] >= 0, (second["sx"], second["sy"])
     lines += decision_lines("cycle 2", chip)
 
     # the solve must move both gains and offsets, or the output check proves little
