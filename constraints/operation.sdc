@@ -25,26 +25,21 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [get_ports {vout_data[*] vout_pclk vout_fv vout_lv spi_miso irq}]
 
-source /opt/signoff/sdc.tcl
-
 # VIDEO INPUT
-set outside [at_mean_arrival vin_pclk]
-set_input_delay {*}$outside -max 18.0 [get_ports {vin_data[*] vin_fv vin_lv}]
-set_input_delay {*}$outside -min 2.0 [get_ports {vin_data[*] vin_fv vin_lv}]
+set_input_delay -clock vin_pclk -max 18.0 [get_ports {vin_data[*] vin_fv vin_lv}]
+set_input_delay -clock vin_pclk -min 2.0 [get_ports {vin_data[*] vin_fv vin_lv}]
 
 # VIDEO OUTPUT
 # The host samples on the edge after the one that launched the data, and the data must settle within 18 ns of the forwarded edge.
 set vout_period [expr {4 * 11.428}]
-set outside [at_mean_arrival vout_pclk]
-set_output_delay {*}$outside -max [expr {$vout_period - 18.0}] [get_ports {vout_data[*] vout_fv vout_lv}]
-set_output_delay {*}$outside -min 0.0 [get_ports {vout_data[*] vout_fv vout_lv}]
+set_output_delay -clock vout_pclk -max [expr {$vout_period - 18.0}] [get_ports {vout_data[*] vout_fv vout_lv}]
+set_output_delay -clock vout_pclk -min 0.0 [get_ports {vout_data[*] vout_fv vout_lv}]
 
 # SPI
-set outside [at_mean_arrival spi_sclk]
-set_input_delay {*}$outside -max 45.0 [get_ports spi_mosi]
-set_input_delay {*}$outside -min 0.0 [get_ports spi_mosi]
-set_output_delay {*}$outside -max 35.0 [get_ports spi_miso]
-set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 45.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_mosi]
+set_output_delay -clock spi_sclk -max 35.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # ASYNCHRONOUS CONTROL PINS
 # The reset is asserted asynchronously and released through a synchronizer in each domain, and freeze is synchronized in the core, so both get a bound of one core period in place of a budget.

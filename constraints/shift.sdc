@@ -20,19 +20,16 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [get_ports {vout_data[*] vout_pclk vout_fv vout_lv spi_miso irq}]
 
-source /opt/signoff/sdc.tcl
-
 # TESTER PINS
-set outside [at_mean_arrival clk]
 set tester_inputs [get_ports {vin_data[*] vin_fv vin_lv spi_mosi scan_en}]
-set_input_delay {*}$outside -max 16.0 $tester_inputs
-set_input_delay {*}$outside -min 2.0 $tester_inputs
+set_input_delay -clock clk -max 16.0 $tester_inputs
+set_input_delay -clock clk -min 2.0 $tester_inputs
 set tester_outputs [get_ports {vout_data[*] vout_fv vout_lv}]
-set_output_delay {*}$outside -max 16.0 $tester_outputs
-set_output_delay {*}$outside -min 0.0 $tester_outputs
+set_output_delay -clock clk -max 16.0 $tester_outputs
+set_output_delay -clock clk -min 0.0 $tester_outputs
 # The SPI output is no scan output and launches on the falling edge, so the tester strobes it at the end of the cycle.
-set_output_delay {*}$outside -max 8.0 [get_ports spi_miso]
-set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+set_output_delay -clock clk -max 8.0 [get_ports spi_miso]
+set_output_delay -clock clk -min 0.0 [get_ports spi_miso]
 
 # ASYNCHRONOUS CONTROL PINS
 # The tester changes the reset, freeze and chip select only between patterns, so they keep the operating bound in place of a budget.

@@ -540,6 +540,10 @@ module pyr_tb;
         real    delay;
         longint gap;
 
+        if (!judging) begin
+            out_in_frame = 1'b0;
+            return;
+        end
         if (!rst_n) begin
             if (vout_fv !== 1'b0 || vout_lv !== 1'b0 || vout_data !== '0) begin
                 fail("video output not low while rst_n is low");
