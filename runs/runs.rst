@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow
+corner (1.08 V, 125 C) with the ``func`` constraints, 5% derates and
+0.35 ns of setup uncertainty. Placement figures use estimated wires and
+ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - trial synthesis, 16 lanes
+     - e259a03
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     -
+     - :doc:`trial_synthesis`
+   * - trial synthesis, 8 lanes
+     - 6fc71b9
+     - synthesis
+     - +0.16 (estimate)
+     -
+     -
+     -
+     -
+     - 0.90
+     - :doc:`trial_synthesis`
+   * - first placement, 8 lanes
+     - 6fc71b9
+     - global placement
+     - +0.942
+     - 0.000
+     - not judged
+     - 1,703 congested cells (estimate)
+     -
+     - 0.904
+     - :doc:`first_placement`
+   * - first route, 8 lanes
+     - d7c95d0
+     - GDS with fill and seal ring
+     - +1.242 (estimate)
+     - 0.000
+     - +0.061 (fast, estimate)
+     - 0
+     - 0
+     - 0.977
+     - :doc:`first_route`
