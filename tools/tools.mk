@@ -31,3 +31,10 @@ $(EQUIV_DIR)/pass: $(BUILD)/place.v $(BUILD)/synth/pyr_chip.v $(RTL_FILES) tools
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1; \
 		status=$$?; grep -h -e 'diagnosis:' -e 'Verdict' equiv.log; test $$status -eq 0
 	touch $@
+
+# SIMULATION
+# The project's own checks fill in the bench top and its file list. Registers start unknown.
+FOURSTATE_SIM = poppy sim --threads 4 --seed 1 --top @TOP@ -f @FILES@
+# The kit's cell models carry timing checks, which the zero-delay netlist runs leave out.
+FOURSTATE_SIM_GATES = $(FOURSTATE_SIM) -nospecify
+SCAN_SIMULATE = poppy sim -nospecify --threads 4 --top {top} -f {files} {args}
