@@ -161,14 +161,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING AFTER THE TREE
-# The port budgets count from the mean arrival at the registers once the tree is built, so the constraints are
-# read again. Scan enable is left free so that hold is repaired on the shift paths too. The banks get 0.1 ns more
-# hold uncertainty, because their input hold at the slow corner leaves no margin for extraction.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_clock_uncertainty -hold 0.15 [get_pins */u_macro/A_CLK]
+read_modes
 estimate_parasitics -placement
 
 set report $build/reports/cts.rpt
@@ -194,27 +187,6 @@ foreach row $bank_rows {
         offset_ns [format %.3f [expr {$register_latency - $bank_latency}]]"
 }
 
-# Insertion delay and spread of the register clock pins, late at the slow corner and early at the fast one. The
-# earlier of the two edges is taken, so that falling-edge flops count from their own edge.
-set late {}
-set early {}
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set pin [get_pins "[$inst getName]/CLK"]
-    foreach clock [get_property $pin clocks] {
-        dict lappend late [get_name $clock] [expr {min([sta::Pin_arrival $pin rise max], [sta::Pin_arrival $pin fall max]) * 1e9}]
-        dict lappend early [get_name $clock] [expr {min([sta::Pin_arrival $pin rise min], [sta::Pin_arrival $pin fall min]) * 1e9}]
-    }
-}
-dict for {clock values} $late {
-    set values [lsort -real $values]
-    set early_values [lsort -real [dict get $early $clock]]
-    puts $output "clock $clock registers [llength $values] late_min_ns [format %.3f [lindex $values 0]]\
-        late_max_ns [format %.3f [lindex $values end]] late_spread_ns [format %.3f [expr {[lindex $values end] - [lindex $values 0]}]]\
-        early_min_ns [format %.3f [lindex $early_values 0]] early_max_ns [format %.3f [lindex $early_values end]]"
-}
 close $output
 report_clock_latency > $build/reports/cts_latency.rpt
 report_clock_skew > $build/reports/cts_skew.rpt

@@ -46,10 +46,13 @@ puts $output "filler_cells $fillers"
 close $output
 
 # GDS SETTINGS
-# Fill reaches 50 um beyond the core, which stays inside the pad ring, and keeps out of the reserved square, which
-# carries the routing obstructions. The kit's seal ring generator takes the die height as its width.
+# Fill reaches from 45 um inside the die edge, which keeps it 8 um off the seal ring, to the core and keeps out of
+# the reserved square, which carries the routing obstructions. The kit's seal ring generator takes the die height as
+# its width.
 set output [open $build/final/fill.args w]
-puts $output "--area [join [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] offset {-50 -50 50 50} {
+puts $output "--rows [expr {[$core xMin] / double($dbu)}],[expr {[$core yMin] / double($dbu)}]"
+puts $output "--core [join [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] ,]"
+puts $output "--area [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] offset {45 45 -45 -45} {
     expr {$value / double($dbu) + $offset}}] ,]"
 foreach obstruction [$block getObstructions] {
     if {[[$obstruction getBBox] getTechLayer] eq [[ord::get_db_tech] findLayer Metal1]} {

@@ -9,8 +9,8 @@ read_verilog $build/synth/pyr_chip.v
 link_design pyr_chip
 
 # DIE AND CORE
-# The core is 7708 sites by 913 rows, and its lower left corner lies on the routing grid and on a row boundary.
-initialize_floorplan -site CoreSite -die_area {0 0 4450 4200} -core_area {374.88 378.0 4074.72 3829.14}
+# The core is 7819 sites by 926 rows, and its lower left corner lies on the routing grid and on a row boundary.
+initialize_floorplan -site CoreSite -die_area {0 0 4505 4250} -core_area {374.88 378.0 4128.0 3878.28}
 
 # TRACKS
 # Metal1 to Metal5 get one grid that matches the cell pins, which the kit's default tracks miss.
@@ -55,7 +55,35 @@ connect_by_abutment
 # BOND PADS
 set pad_cells [get_cells u_pad_*]
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pad_cells
-place_io_terminals [get_pins u_pad_*/pad]
 remove_io_rows
+
+# PAD TERMINALS
+# Each port gets one pin, on Metal5 over its bond pad. The bond pad placement leaves a terminal on TopMetal2, above
+# the signal layers, and a second one would make two pins for one port, which the router's checker refuses.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set terminals 0
+foreach bond [$block getInsts] {
+    if {[[$bond getMaster] getName] ne "bondpad_70x70"} {
+        continue
+    }
+    set net [[$bond findITerm pad] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bterm [$net getBTerms] {
+        foreach old_pin [$bterm getBPins] {
+            odb::dbBPin_destroy $old_pin
+        }
+        set pin [odb::dbBPin_create $bterm]
+        set box [$bond getBBox]
+        odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+        incr terminals
+    }
+}
+if {$terminals != 44} {
+    stop_flow "made $terminals pad terminals, expected 44"
+}
 
 write_db $build/floorplan.odb

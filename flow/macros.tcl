@@ -27,12 +27,12 @@ set height [expr {[$master getHeight] / double($dbu)}]
 # Rows 1 and 3 are flipped (FS) so that their pins face up into channels A and B, and rows 2 and 4 face down into
 # the same channels. Between rows 2 and 3 the banks stand back to back.
 set west_margin 30.0
-set column_gap 60.0
+set column_gap 80.0
 set row_y [dict create \
     1 40.0 \
-    2 [expr {40.0 + $height + 360.0}] \
-    3 [expr {40.0 + 2 * $height + 360.0 + 60.0}] \
-    4 [expr {40.0 + 3 * $height + 360.0 + 60.0 + 420.0}]]
+    2 [expr {40.0 + $height + 380.0}] \
+    3 [expr {40.0 + 2 * $height + 380.0 + 60.0}] \
+    4 [expr {40.0 + 3 * $height + 380.0 + 60.0 + 440.0}]]
 set rows {
     1 MX {c0 c1 c2}
     2 R0 {c3 c4 f4}
@@ -84,5 +84,52 @@ dict for {name inst} $banks {
     lappend placed $name $box
     $inst setPlacementStatus FIRM
 }
+
+# GAPS BETWEEN BANKS
+# The placer would fill the narrow rows left between banks, and between a bank and the core edge. Their wires then
+# crowd the gap, which only Metal2 and Metal4 cross, so these rows carry placement blockages.
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set gap_limit [expr {100 * $dbu}]
+set gaps {}
+proc span {low high other_low other_high} {
+    if {$other_low >= $high} {
+        return [list $high $other_low]
+    } elseif {$low >= $other_high} {
+        return [list $other_high $low]
+    }
+    return [list [expr {max($low, $other_low)}] [expr {min($high, $other_high)}]]
+}
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] x1 y1 x2 y2
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+        lassign [lindex $boxes $j] u1 v1 u2 v2
+        set gap_x [expr {max($u1 - $x2, $x1 - $u2)}]
+        set gap_y [expr {max($v1 - $y2, $y1 - $v2)}]
+        if {max($gap_x, $gap_y) > 0 && $gap_x < $gap_limit && $gap_y < $gap_limit} {
+            lassign [span $x1 $x2 $u1 $u2] left right
+            lassign [span $y1 $y2 $v1 $v2] bottom top
+            lappend gaps [list $left $bottom $right $top]
+        }
+    }
+    if {$x1 - [$core xMin] < $gap_limit} {
+        lappend gaps [list [$core xMin] $y1 $x1 $y2]
+    }
+    if {$y1 - [$core yMin] < $gap_limit} {
+        lappend gaps [list $x1 [$core yMin] $x2 $y1]
+    }
+    if {[$core yMax] - $y2 < $gap_limit} {
+        lappend gaps [list $x1 $y2 $x2 [$core yMax]]
+    }
+}
+foreach gap $gaps {
+    create_blockage -region [lmap value $gap {expr {$value / double($dbu)}}]
+}
+puts "blocked [llength $gaps] gaps beside the banks"
 
 write_db $build/macros.odb

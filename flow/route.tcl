@@ -6,12 +6,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS
-# As after the tree: propagated clocks, scan enable free for hold, and 0.1 ns more hold uncertainty at the banks.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_clock_uncertainty -hold 0.15 [get_pins */u_macro/A_CLK]
+read_modes
 source $platform/setRC.tcl
 
 # BANK ANTENNA DIODES
@@ -62,11 +57,12 @@ check_placement
 
 # GLOBAL ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-# Channel A and channel B meet only through the 60 um gaps between bank columns, where Metal2 and Metal4 are the
-# only vertical layers. The placement-stage reductions (0.65, 0.5, 0.15) overflow the gap between the second and
-# third columns by over 2,000 gcells. With no reduction at all the global route fits, but the detailed router then
-# has to zigzag a few nets through that gap to 2.5 times their length. These small reductions fit both.
-set_global_routing_layer_adjustment Metal2 0.1
+# Channel A and channel B meet only through the 80 um gaps between bank columns, where Metal2 and Metal4 are the
+# only vertical layers. The placement-stage reductions (0.65, 0.5, 0.15) overflow those gaps. With no reduction at
+# all the global route fits, but the detailed router then has to zigzag a few nets through a gap to 2.5 times their
+# length. These small reductions fit both. Metal2 keeps only 5%, because it also carries the bank pin escapes,
+# where a 10% reduction left one gcell over in channel B.
+set_global_routing_layer_adjustment Metal2 0.05
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.02
 

@@ -8,57 +8,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 
-# GAPS BETWEEN BANKS
-# The placer fills the narrow rows left between banks, and between a bank and the core edge. Their wires then
-# crowd the gap, which only Metal2 and Metal4 cross, so these rows are blocked and the cells placed again.
-set boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set core [$block getCoreArea]
-set gap_limit [expr {100 * $dbu}]
-set gaps {}
-proc span {low high other_low other_high} {
-    if {$other_low >= $high} {
-        return [list $high $other_low]
-    } elseif {$low >= $other_high} {
-        return [list $other_high $low]
-    }
-    return [list [expr {max($low, $other_low)}] [expr {min($high, $other_high)}]]
-}
-for {set i 0} {$i < [llength $boxes]} {incr i} {
-    lassign [lindex $boxes $i] x1 y1 x2 y2
-    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
-        lassign [lindex $boxes $j] u1 v1 u2 v2
-        set gap_x [expr {max($u1 - $x2, $x1 - $u2)}]
-        set gap_y [expr {max($v1 - $y2, $y1 - $v2)}]
-        if {max($gap_x, $gap_y) > 0 && $gap_x < $gap_limit && $gap_y < $gap_limit} {
-            lassign [span $x1 $x2 $u1 $u2] left right
-            lassign [span $y1 $y2 $v1 $v2] bottom top
-            lappend gaps [list $left $bottom $right $top]
-        }
-    }
-    if {$x1 - [$core xMin] < $gap_limit} {
-        lappend gaps [list [$core xMin] $y1 $x1 $y2]
-    }
-    if {$y1 - [$core yMin] < $gap_limit} {
-        lappend gaps [list $x1 [$core yMin] $x2 $y1]
-    }
-    if {[$core yMax] - $y2 < $gap_limit} {
-        lappend gaps [list $x1 $y2 $x2 [$core yMax]]
-    }
-}
-foreach gap $gaps {
-    create_blockage -region [lmap value $gap {expr {$value / double($dbu)}}]
-}
-puts "blocked [llength $gaps] gaps beside the banks"
-global_placement -incremental -timing_driven -density 0.6
-estimate_parasitics -placement
-repair_design
-
 # CLOCK TREES
 # A flop belongs to the tree that reaches its clock pin. Buffers, inverters and clock gates are looked through, so
 # the gated branches join the core clock, and an odd count of inverters marks a falling-edge flop.

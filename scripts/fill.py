@@ -3,27 +3,53 @@ import argparse
 
 import klayout.db as db
 
-# FILL SHAPES
-# layer, datatype of the shape, width and height, space to other fill, space to drawn shapes (um)
+# FILL PATTERNS
+# Each layer is filled in passes, large shapes first, each pass on its own grid in what the earlier ones left. All
+# sizes are in um and on the 5 nm grid. Metal fill keeps 0.5 um from drawn metal (rule 0.42) and at least 0.5 um
+# from other fill (rule 0.42), and no fill shape is wider than 5 um.
+DRAWN_DATATYPES = (0, 2)
+FILL_DATATYPE = 22
+NO_FILL_DATATYPE = 23
+METAL_SPACE = 0.5
+
+# Metal1 carries the cell rails at every row boundary, so its fill is a strip in the middle of each row, 1.6 um
+# high, which fits between the rails of a filler cell. Metal2 to Metal5 get squares. The 800 um windows over the
+# banks and the reserved square hold the least Metal2, so its fill is the densest. Metal5 also crosses the banks
+# and would pass the global maximum of 60% with a second pass.
 METAL_FILL = [
-    ("Metal1", 8, 2.0, 5.0, 1.2, 1.0),
-    ("Metal2", 10, 5.0, 2.0, 1.2, 1.0),
-    ("Metal3", 30, 2.0, 5.0, 1.2, 1.0),
-    ("Metal4", 50, 5.0, 2.0, 1.2, 1.0),
-    ("Metal5", 67, 2.0, 5.0, 1.2, 1.0),
+    ("Metal1", 8, [(5.0, 1.6), (1.4, 1.6)], "rows", 0.6),
+    ("Metal2", 10, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.5),
+    ("Metal3", 30, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.6),
+    ("Metal4", 50, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.6),
+    ("Metal5", 67, [(4.0, 4.0)], "grid", 1.0),
+]
+# The top metals keep the wider spacing of their own fill rules.
+TOP_METAL_FILL = [
     ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),
 ]
-FILL_DATATYPE = 22
+# The banks draw no Metal5 and no top metal, so fill on those layers may cross them.
+OVER_MACROS = {"Metal5"}
+
 ACTIV = 1
 GATPOLY = 5
-NO_FILL_DATATYPE = 23
+ACTIV_TILE = (4.6, 4.8)
+ACTIV_SPACE = 0.6
+ACTIV_CELL_SPACE = 1.5
+GATPOLY_TILE = (5.0, 1.4)
+GATPOLY_ACTIV_SPACE = 1.1
+GATPOLY_SPACE = 0.8
+PAD_RING_SPACE = 2.0
 TILE = 400.0
 
 
 def parse_box(text):
     values = [float(value) for value in text.split(",")]
     return db.DBox(*values)
+
+
+def um(value, dbu):
+    return int(round(value / dbu))
 
 
 def fill_cell(layout, name, layer, width, height):
@@ -44,12 +70,28 @@ def drawn(layout, top, layer, datatypes, box, skipped):
     return region.merged()
 
 
+def fill_passes(top, free, passes, spacing, origin, row_pitch, dbu):
+    # Each fill box is the shape with half the fill spacing round it, so what a pass leaves outside its boxes can
+    # go to the next one.
+    margin = spacing / 2
+    for cell, width, height in passes:
+        box = db.DBox(-margin, -margin, width + margin, height + margin).to_itype(dbu)
+        row_step = db.Vector(um(width + spacing, dbu), 0)
+        column_step = db.Vector(0, um(row_pitch if row_pitch else height + spacing, dbu))
+        remaining = db.Region()
+        top.fill_region(free, cell.cell_index(), box, row_step, column_step, origin, remaining, db.Vector(0, 0), None)
+        free = remaining
+
+
 def main():
     parser = argparse.ArgumentParser(description="Add metal, Activ and GatPoly fill to the top cell.")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--area", required=True, help="x1,y1,x2,y2 in um: where fill may go")
+    parser.add_argument("--core", required=True, help="x1,y1,x2,y2 in um: cells outside it belong to the pad ring")
+    parser.add_argument("--rows", required=True, help="x,y in um: the lower left corner of the first cell row")
+    parser.add_argument("--row-height", type=float, default=3.78)
     parser.add_argument("--keep-out", action="append", default=[], help="x1,y1,x2,y2 in um: no fill on any layer")
     parser.add_argument("--macro", action="append", default=[], help="cells whose outline gets no fill")
     args = parser.parse_args()
@@ -59,48 +101,85 @@ def main():
     top = layout.cell(args.top)
     dbu = layout.dbu
     area = parse_box(args.area).to_itype(dbu)
+    core = parse_box(args.core).to_itype(dbu)
+    row_x, row_y = (float(value) for value in args.rows.split(","))
 
     # KEEP-OUTS
-    # Macros are black boxes here, so their outlines stay empty on every layer and their shapes are not read. The
-    # seal ring, whose outline holds the whole die, is no cell outline for the Activ fill.
+    # Macros are black boxes here, so their outlines stay empty on the layers that they draw and their shapes are
+    # not read. Pad cells, corners, I/O fillers and bond pads get no fill on any layer, so that no rule inside the
+    # pad ring is touched. The seal ring, whose outline holds the whole die, is no cell outline.
     keep_out = db.Region()
     for text in args.keep_out:
         keep_out.insert(parse_box(text).to_itype(dbu))
     macros = [layout.cell(name).cell_index() for name in args.macro]
+    macro_outlines = db.Region()
     outlines = db.Region()
     for instance in top.each_inst():
         box = instance.bbox()
         if box.contains(area.p1) and box.contains(area.p2):
             continue
         if instance.cell_index in macros:
-            keep_out.insert(box.enlarged(int(1.0 / dbu), int(1.0 / dbu)))
+            macro_outlines.insert(box.enlarged(um(1.0, dbu), um(1.0, dbu)))
+        elif not core.contains(box.center()):
+            keep_out.insert(box.enlarged(um(PAD_RING_SPACE, dbu), um(PAD_RING_SPACE, dbu)))
         outlines.insert(box)
     keep_out.merge()
+    macro_outlines.merge()
     outlines.merge()
 
     # METAL FILL
-    fillable = (db.Region(area) - keep_out).merged()
-    for name, layer, width, height, fill_space, drawn_space in METAL_FILL:
+    for name, layer, patterns, style, spacing in METAL_FILL:
+        fillable = db.Region(area) - keep_out
+        if name not in OVER_MACROS:
+            fillable -= macro_outlines
+        passes = [(fill_cell(layout, f"fill_{name}_{number}", layer, width, height), width, height)
+                  for number, (width, height) in enumerate(patterns)]
+        if style == "rows":
+            height = patterns[0][1]
+            origin = db.DPoint(row_x, row_y + (args.row_height - height) / 2 - spacing / 2).to_itype(dbu)
+            row_pitch = args.row_height
+        else:
+            origin = db.DPoint(row_x, row_y).to_itype(dbu)
+            row_pitch = None
+        for x in range(area.left, area.right, um(TILE, dbu)):
+            for y in range(area.bottom, area.top, um(TILE, dbu)):
+                tile = db.Box(x, y, min(x + um(TILE, dbu), area.right), min(y + um(TILE, dbu), area.top))
+                reach = um(METAL_SPACE, dbu)
+                shapes = drawn(layout, top, layer, DRAWN_DATATYPES + (NO_FILL_DATATYPE,), tile.enlarged(reach, reach),
+                               macros)
+                free = (fillable & db.Region(tile)) - shapes.sized(um(METAL_SPACE - spacing / 2, dbu))
+                fill_passes(top, free, passes, spacing, origin, row_pitch, dbu)
+        print(f"{name} filled")
+
+    for name, layer, width, height, fill_space, drawn_space in TOP_METAL_FILL:
+        fillable = db.Region(area) - keep_out - macro_outlines
         cell = fill_cell(layout, f"fill_{name}", layer, width, height)
         footprint = db.DBox(-fill_space / 2, -fill_space / 2, width + fill_space / 2, height + fill_space / 2)
-        for x in range(int(area.left), int(area.right), int(TILE / dbu)):
-            for y in range(int(area.bottom), int(area.top), int(TILE / dbu)):
-                tile = db.Box(x, y, min(x + int(TILE / dbu), area.right), min(y + int(TILE / dbu), area.top))
-                reach = int(drawn_space / dbu) + 1
-                shapes = drawn(layout, top, layer, (0, 2, NO_FILL_DATATYPE), tile.enlarged(reach, reach), macros)
-                free = (fillable & db.Region(tile)) - shapes.sized(int(drawn_space / dbu))
+        for x in range(area.left, area.right, um(TILE, dbu)):
+            for y in range(area.bottom, area.top, um(TILE, dbu)):
+                tile = db.Box(x, y, min(x + um(TILE, dbu), area.right), min(y + um(TILE, dbu), area.top))
+                reach = um(drawn_space, dbu) + 1
+                shapes = drawn(layout, top, layer, DRAWN_DATATYPES + (NO_FILL_DATATYPE,), tile.enlarged(reach, reach),
+                               macros)
+                free = (fillable & db.Region(tile)) - shapes.sized(um(drawn_space, dbu))
                 top.fill_region(free, cell.cell_index(), footprint.to_itype(dbu), db.Point(0, 0))
         print(f"{name} filled")
 
     # ACTIV AND GATPOLY FILL
-    # Only outside every instance outline, so no rule inside a cell or a pad can be touched.
-    activ_free = (fillable - outlines.sized(int(1.5 / dbu))).merged()
-    activ = fill_cell(layout, "fill_Activ", ACTIV, 3.4, 3.4)
-    top.fill_region(activ_free, activ.cell_index(), db.DBox(-0.8, -0.8, 4.2, 4.2).to_itype(dbu), db.Point(0, 0))
-    gatpoly_free = activ_free - db.Region(top.begin_shapes_rec(layout.layer(ACTIV, FILL_DATATYPE))).sized(int(1.1 / dbu))
-    gatpoly = fill_cell(layout, "fill_GatPoly", GATPOLY, 5.0, 1.4)
-    top.fill_region(gatpoly_free.merged(), gatpoly.cell_index(), db.DBox(-2.5, -0.55, 7.5, 1.95).to_itype(dbu),
-                    db.Point(0, 0))
+    # Only outside every instance outline, so no rule inside a cell or a pad can be touched, and 1.5 um from it,
+    # which covers the cells' N-well overhang and the 1.0 um rule to it.
+    fillable = db.Region(area) - keep_out - macro_outlines
+    activ_free = (fillable - outlines.sized(um(ACTIV_CELL_SPACE, dbu))).merged()
+    width, height = ACTIV_TILE
+    activ = fill_cell(layout, "fill_Activ", ACTIV, width, height)
+    footprint = db.DBox(-ACTIV_SPACE / 2, -ACTIV_SPACE / 2, width + ACTIV_SPACE / 2, height + ACTIV_SPACE / 2)
+    top.fill_region(activ_free, activ.cell_index(), footprint.to_itype(dbu), area.p1, None, db.Vector(0, 0), None)
+    activ_fill = db.Region(top.begin_shapes_rec(layout.layer(ACTIV, FILL_DATATYPE)))
+    gatpoly_free = (activ_free - activ_fill.sized(um(GATPOLY_ACTIV_SPACE, dbu))).merged()
+    width, height = GATPOLY_TILE
+    gatpoly = fill_cell(layout, "fill_GatPoly", GATPOLY, width, height)
+    footprint = db.DBox(-GATPOLY_SPACE / 2, -GATPOLY_SPACE / 2, width + GATPOLY_SPACE / 2, height + GATPOLY_SPACE / 2)
+    top.fill_region(gatpoly_free, gatpoly.cell_index(), footprint.to_itype(dbu), area.p1, None, db.Vector(0, 0), None)
     print(f"Activ and GatPoly filled over {activ_free.area() * dbu * dbu / 1e6:.2f} mm2")
 
     options = db.SaveLayoutOptions()
