@@ -147,3 +147,60 @@ finish: $(BUILD)/final/pyr_chip.def
 	cat $(BUILD)/reports/finish.rpt
 gds: $(BUILD)/final/pyr_chip.gds
 layout-image: $(BUILD)/reports/layout.png
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure, each judged by a script of the project.
+.PHONY: own-checks scan-shift sim-checks sim-checks-netlist check-floorplan-final clock-report signoff
+SIM_CHECKS = FOURSTATE_SIM='$(FOURSTATE_SIM)' FOURSTATE_SIM_GATES='$(FOURSTATE_SIM_GATES)' python3 scripts/sim_checks.py
+
+scan-shift: $(BUILD)/final/pyr_chip.v $(BUILD)/reports/chains.txt
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final/pyr_chip.v --chains $(BUILD)/reports/chains.txt \
+		--build build/scan_shift --simulator '$(SCAN_SIMULATE)'
+
+sim-checks:
+	$(SIM_CHECKS) reset latency sumstore
+
+sim-checks-netlist: $(BUILD)/final/pyr_chip.v
+	$(SIM_CHECKS) reset --netlist $(BUILD)/final/pyr_chip.v
+
+# Clock skew and insertion delay by domain, and the bank clock lead, at the slow and the fast corner.
+CLOCK_REPORT = build/clock_report
+clock-report: $(BUILD)/final/pyr_chip.def
+	@mkdir -p $(CLOCK_REPORT)
+	@status=0; for corner in slow fast; do \
+		log=$(CLOCK_REPORT)/clocks_$$corner.log; \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$< CLOCK_OUT=$(CLOCK_REPORT) openroad -no_init -exit scripts/clock_report.tcl \
+			> $$log 2>&1 || status=1; \
+		grep -E '^(FAIL:|clock report:)' $$log || tail -5 $$log; \
+	done; exit $$status
+
+# OpenROAD can't read the router's database, so the stitched layout is written out as DEF.
+$(CLOCK_REPORT)/stitch.def: $(BUILD)/stitch.odb
+	@mkdir -p $(CLOCK_REPORT)
+	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(CLOCK_REPORT)/stitch_def.tcl
+	$(LAYOUT) $(CLOCK_REPORT)/stitch_def.tcl > $(CLOCK_REPORT)/stitch_def.log 2>&1 || (tail $(CLOCK_REPORT)/stitch_def.log; false)
+
+check-floorplan-final: $(CLOCK_REPORT)/stitch.def $(BUILD)/final/pyr_chip.def $(BUILD)/reports/chains.txt
+	python3 scripts/check_floorplan.py --def $(CLOCK_REPORT)/stitch.def --stage stitch --chains $(BUILD)/reports/chains.txt
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/pyr_chip.def --stage final --chains $(BUILD)/reports/chains.txt
+
+own-checks: scan-shift sim-checks sim-checks-netlist check-floorplan-final clock-report
+
+# SIGN-OFF
+# Everything from a clean checkout: the layout to GDS, the whole sign-off, then the project's own checks.
+signoff: gds layout-image
+	signoff run signoff/pyrite.toml
+	$(MAKE) own-checks
+
+# HAND-OFF VIEWS
+# GDS, netlist, abstract LEF, a Liberty timing view for each corner, the SPEF and the constraints of every mode.
+.PHONY: views
+VIEW_CORNERS = slow typ fast
+
+$(BUILD)/views/pyr_chip_%.lib: $(BUILD)/final/pyr_chip.def flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(BUILD)/logs
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -30 $(BUILD)/logs/views_$*.log; false)
+
+views: $(addprefix $(BUILD)/views/pyr_chip_,$(addsuffix .lib,$(VIEW_CORNERS))) $(BUILD)/final/pyr_chip.gds
+	cp $(BUILD)/final/pyr_chip.gds $(BUILD)/final/pyr_chip.v $(SDC_FILES) $(BUILD)/views/
+	ls -l $(BUILD)/views

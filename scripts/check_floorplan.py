@@ -5,7 +5,8 @@ import os
 import re
 import sys
 
-UTILIZATION_BAND = (48.0, 58.0)
+# The clock trees and hold cells of the final layout add area.
+UTILIZATION_BANDS = {"place": (48.0, 58.0), "stitch": (48.0, 58.0), "final": (48.0, 62.0)}
 ASPECT_BAND = (1.0, 1.25)
 RESERVED_SIDE = 400.0
 BLOCKED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -13,6 +14,12 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 BANK_ORIENTATIONS = {"N", "FS"}
 CHAIN_COUNT = 8
 CHAIN_SPREAD = 10
+CHAIN_KINDS = ("scan_in", "flop", "lockup", "scan_out")
+# The synchronizers and the reset synchronizers both name their first stage meta_q.
+FIRST_STAGE = re.compile(r"/meta_q(\$|$)")
+# Cells that the scan path runs through between two flops: buffers, inverters, delay cells and lockup latches.
+LOOK_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|dl[hl])")
+THROUGH_PINS = {"X": "A", "Y": "A", "Q": "D"}
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
 LEF_FILES = ["sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef", "RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"]
 
@@ -27,8 +34,8 @@ def read_masters():
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             body = match.group(2)
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            kind = re.search(r"CLASS (\w+)", body)
-            masters[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1))
+            kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?\s*;", body)
+            masters[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1), kind.group(2) or "")
     return masters
 
 
@@ -99,7 +106,7 @@ def covers(box, other, slack=0.005):
 
 
 def outline(component, masters):
-    width, height, _ = masters[component.master]
+    width, height = masters[component.master][:2]
     if component.orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (component.x, component.y, component.x + width, component.y + height)
@@ -110,47 +117,156 @@ def side_of(x, y, die):
     return min(distances, key=distances.get)
 
 
-def check_chains(components, nets, faults, notes):
-    flops = {component.name: component for component in components if component.master.startswith("sg13g2_sdf")}
-    plain = [component.name for component in components if re.match(r"sg13g2_(df|dl)", component.master)]
+def left_out(name, master):
+    kind, subclass = master[2], master[3]
+    if kind == "PAD" and subclass == "SPACER" and "Filler" in name:
+        return "I/O fillers"
+    if kind != "CORE":
+        return None
+    if "decap" in name:
+        return "decaps"
+    if subclass == "SPACER" or "fill" in name:
+        return "fillers"
+    if subclass == "WELLTAP" or "tap" in name:
+        return "tap cells"
+    if subclass == "ANTENNACELL" or "antenna" in name:
+        return "antenna diodes"
+    return None
+
+
+def is_plain_flop(master):
+    return re.match(r"sg13g2_\w*df", master) and not master.startswith("sg13g2_sdf")
+
+
+def check_scan_twins(components, faults):
+    plain = [component.name for component in components if is_plain_flop(component.master)]
     if plain:
-        faults.append(f"{len(plain)} registers have no scan twin, such as {plain[0]}")
-    scan_input = {}
-    driver = {}
+        faults.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
+
+
+def trace_chains(components, nets, faults, notes):
+    masters = {component.name: component.master for component in components}
+    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
+    pin_net = {}
     for name, (connections, _) in nets.items():
         for inst, pin in connections:
-            if inst in flops and pin == "SCD":
-                scan_input[inst] = name
-            if inst in flops and pin == "Q":
-                driver[name] = inst
+            pin_net[inst, pin] = name
+    scan_input = {inst: pin_net[inst, "SCD"] for inst in flops if (inst, "SCD") in pin_net}
     if not scan_input:
         notes.append(f"scan chains: {len(flops)} scan flops, not stitched yet")
         return
     if len(scan_input) != len(flops):
         faults.append(f"{len(flops) - len(scan_input)} of {len(flops)} scan flops have an open scan input")
-    previous = {inst: driver.get(net) for inst, net in scan_input.items()}
-    followers = {flop for flop in previous.values() if flop}
-    lengths = []
-    for head in (inst for inst, before in previous.items() if before is None):
-        length, flop = 1, head
-        while True:
-            following = [inst for inst, before in previous.items() if before == flop]
-            if not following:
+
+    # Each scan input is followed back to the flop that drives it, through the cells between them.
+    previous = {}
+    for inst, net in scan_input.items():
+        seen = set()
+        before = None
+        while net is not None and net not in seen:
+            seen.add(net)
+            connections = nets[net][0]
+            before = next((other for other, pin in connections if other in flops and pin == "Q"), None)
+            if before:
                 break
-            flop = following[0]
+            through = next(((other, pin) for other, pin in connections
+                            if pin in THROUGH_PINS and LOOK_THROUGH.match(masters.get(other, ""))), None)
+            net = pin_net.get((through[0], THROUGH_PINS[through[1]])) if through else None
+        previous[inst] = before
+    following = {}
+    for inst, before in previous.items():
+        if before:
+            following.setdefault(before, []).append(inst)
+    forks = [inst for inst, nexts in following.items() if len(nexts) > 1]
+    if forks:
+        faults.append(f"{len(forks)} scan flops feed more than one scan input, such as {forks[0]}")
+    lengths = []
+    for head in sorted(inst for inst, before in previous.items() if before is None):
+        length, flop = 1, head
+        while following.get(flop) and length <= len(flops):
+            flop = following[flop][0]
             length += 1
         lengths.append(length)
     if len(lengths) != CHAIN_COUNT:
         faults.append(f"{len(lengths)} scan chains, expected {CHAIN_COUNT}")
     elif max(lengths) - min(lengths) > CHAIN_SPREAD:
         faults.append(f"scan chains of {min(lengths)} to {max(lengths)} flops differ by more than {CHAIN_SPREAD}")
-    notes.append(f"scan chains: {len(lengths)} of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {len(followers)} links")
+    notes.append(f"scan chains traced: {len(lengths)} of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+
+
+def read_chains(path, faults):
+    chains = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["chain", "position", "kind", "instance"]:
+            faults.append(f"{path} has the header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or fields[2] not in CHAIN_KINDS:
+                faults.append(f"{path} line {number} can't be read: {line.strip()!r}")
+                continue
+            chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2], fields[3]))
+    return chains
+
+
+def check_chain_file(path, components, pins, faults, notes):
+    if not os.path.isfile(path):
+        faults.append(f"no chain table {path}")
+        return
+    chains = read_chains(path, faults)
+    masters = {component.name: component.master for component in components}
+    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
+    if sorted(chains) != list(range(CHAIN_COUNT)):
+        faults.append(f"chains {sorted(chains)} listed, expected 0 to {CHAIN_COUNT - 1}")
+    listed = collections.Counter()
+    lengths = {}
+    lockups = 0
+    for chain, entries in sorted(chains.items()):
+        kinds = [kind for _, kind, _ in entries]
+        if [position for position, _, _ in entries] != list(range(len(entries))):
+            faults.append(f"chain {chain} positions are not 0 to {len(entries) - 1} in order")
+        if kinds[0] != "scan_in" or kinds[-1] != "scan_out" or kinds.count("scan_in") + kinds.count("scan_out") != 2:
+            faults.append(f"chain {chain} does not run from one scan input to one scan output")
+        for port, expected in ((entries[0][2], f"vin_data[{chain}]"), (entries[-1][2], f"vout_data[{chain}]")):
+            if port != expected or port not in pins:
+                faults.append(f"chain {chain} ends at port {port}, expected {expected} in the layout")
+        for _, kind, name in entries:
+            if kind == "flop":
+                listed[name] += 1
+                if name not in masters:
+                    faults.append(f"chain {chain} flop {name} is not in the layout")
+                elif name not in flops:
+                    faults.append(f"chain {chain} flop {name} is a {masters[name]}, no scan flop")
+            elif kind == "lockup":
+                lockups += 1
+                if not re.match(r"sg13g2_dl[hl]", masters.get(name, "")):
+                    faults.append(f"chain {chain} lockup {name} is no latch in the layout")
+        lengths[chain] = kinds.count("flop")
+
+        # A chain leaves its clock tree at its scan output and wherever a lockup latch follows.
+        for index, (_, kind, name) in enumerate(entries):
+            after = entries[index + 1][1] if index + 1 < len(entries) else "scan_out"
+            if kind == "flop" and after in ("lockup", "scan_out") and FIRST_STAGE.search(name):
+                faults.append(f"chain {chain} leaves its clock tree at the synchronizer first stage {name}")
+    twice = [name for name, count in listed.items() if count > 1]
+    if twice:
+        faults.append(f"{len(twice)} flops are listed more than once, such as {twice[0]}")
+    missing = sorted(flops - set(listed))
+    if missing:
+        faults.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
+    if lengths and max(lengths.values()) - min(lengths.values()) > CHAIN_SPREAD:
+        faults.append(f"scan chains of {min(lengths.values())} to {max(lengths.values())} flops differ by more than "
+                      f"{CHAIN_SPREAD}")
+    notes.append(f"scan chains listed: {len(lengths)} of {min(lengths.values(), default=0)} to "
+                 f"{max(lengths.values(), default=0)} flops, {lockups} lockup latches")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--stage", choices=sorted(UTILIZATION_BANDS), default="place")
+    parser.add_argument("--chains", help="chain table of the stitched layout, read in place of the scan nets")
     arguments = parser.parse_args()
 
     masters = read_masters()
@@ -168,22 +284,30 @@ def main():
     notes.append(f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
 
     # UTILIZATION
+    band = UTILIZATION_BANDS[arguments.stage]
     reserved = (core[2] - RESERVED_SIDE, core[3] - RESERVED_SIDE, core[2], core[3])
     placeable = width * height - RESERVED_SIDE * RESERVED_SIDE
     used = 0.0
+    others = collections.defaultdict(lambda: [0, 0.0])
     for component in components:
         master = masters.get(component.master)
         if master is None:
             faults.append(f"{component.name} has an unknown master {component.master}")
             continue
-        if master[2] in ("CORE", "BLOCK"):
+        if master[2] in ("CORE", "BLOCK") and overlaps(outline(component, masters), reserved):
+            faults.append(f"{component.name} lies in the reserved square")
+        group = left_out(component.master, master)
+        if group:
+            others[group][0] += 1
+            others[group][1] += master[0] * master[1]
+        elif master[2] in ("CORE", "BLOCK"):
             used += master[0] * master[1]
-            if overlaps(outline(component, masters), reserved):
-                faults.append(f"{component.name} lies in the reserved square")
     utilization = 100.0 * used / placeable
-    if not UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1]:
-        faults.append(f"utilization {utilization:.1f}% lies outside {UTILIZATION_BAND[0]} to {UTILIZATION_BAND[1]}%")
-    notes.append(f"utilization {utilization:.1f}% of {placeable / 1e6:.3f} mm2 placeable")
+    if not band[0] <= utilization <= band[1]:
+        faults.append(f"utilization {utilization:.1f}% lies outside {band[0]} to {band[1]}% for the {arguments.stage} stage")
+    notes.append(f"utilization {utilization:.1f}% of {placeable / 1e6:.3f} mm2 placeable, band {band[0]} to {band[1]}%")
+    for group, (count, area) in sorted(others.items()):
+        notes.append(f"left out of utilization: {count} {group}, {area / 1e6:.3f} mm2")
 
     # RESERVED SQUARE
     blocked = {layer for layer, box in blockages if covers(box, reserved)}
@@ -229,7 +353,11 @@ def main():
             faults.append(f"net {name} is routed on {sorted(layers - set(SIGNAL_LAYERS))}")
 
     # SCAN
-    check_chains(components, nets, faults, notes)
+    check_scan_twins(components, faults)
+    if arguments.chains:
+        check_chain_file(arguments.chains, components, pins, faults, notes)
+    else:
+        trace_chains(components, nets, faults, notes)
 
     for note in notes:
         print(note)
