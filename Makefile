@@ -204,3 +204,9 @@ $(BUILD)/views/pyr_chip_%.lib: $(BUILD)/final/pyr_chip.def flow/views.tcl $(SDC_
 views: $(addprefix $(BUILD)/views/pyr_chip_,$(addsuffix .lib,$(VIEW_CORNERS))) $(BUILD)/final/pyr_chip.gds
 	cp $(BUILD)/final/pyr_chip.gds $(BUILD)/final/pyr_chip.v $(SDC_FILES) $(BUILD)/views/
 	ls -l $(BUILD)/views
+
+# BOND MAP
+# The pad list in the integration notes is generated from the pad table and the routed DEF.
+.PHONY: bond-map
+bond-map: $(BUILD)/final/pyr_chip.def flow/pads.tsv scripts/pad_list.py
+	python3 scripts/pad_list.py --pads flow/pads.tsv --def $(BUILD)/final/pyr_chip.def --out doc/bond_map.rst

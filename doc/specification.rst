@@ -430,6 +430,13 @@ The ``shift`` mode leaves ``scan_en`` free, so that the capture cycle, in
 which ``clk`` reaches every domain through the test multiplexers, is timed
 as well.
 
+The clock trees are built for 0.25 ns of skew. After routing, the
+registers of each clock or gated branch must arrive within 0.6 ns of each
+other at the slow corner, and every bank must be clocked 0.6 to 1.0 ns
+ahead of the registers within 300 um of its clock pin (see Sizes and
+margins). Timing itself is judged with the propagated clocks, so these
+bounds only guard the structure of the trees.
+
 Test
 ----
 
@@ -437,7 +444,9 @@ Full scan replaces every flop. Eight chains run from ``vin_data[7:0]`` to
 ``vout_data[7:0]`` while ``test_mode`` is high, balanced within 10 flops,
 and no chain ends on a synchronizer's first stage. ``pyr_sram`` holds
 ``A_MEN`` and ``A_BIST_MEN`` low while ``test_mode`` is high, so scan shift
-never operates a bank.
+never operates a bank. The tester holds ``spi_cs_n`` low while it shifts,
+because a high ``spi_cs_n`` clears the SPI frame registers in test mode
+too.
 
 The BIST runs March C- (10 operations a word) on two groups of six banks in
 turn, each group spread over the die: group 0 is C0, C2, C4, F0, F2 and S0,
@@ -495,14 +504,39 @@ Sizes and margins
 -----------------
 
 Area and outline. One bank is 784.48 x 626.7 um, so the twelve take
-5.900 mm2. We estimate the standard cells at 0.70 mm2 and the SRAM hold
-cells at up to 0.05 mm2. At the starting utilization of 52% the placeable
-core must be (5.900 + 0.70) / 0.52 = 12.69 mm2, and with the reserved
-square (0.16 mm2) the core is about 12.85 mm2. The first outline is
-3,700 x 3,450 um (12.765 mm2, aspect 1.07), which gives 52.4% over the
-placeable 12.605 mm2. With the 180 um pad cells, bond pads and seal ring the
-die is about 4,450 x 4,200 um. The outline is fixed at RTL freeze from the
-synthesized area.
+5.900 mm2. The outline is fixed from the synthesized netlist after the
+scan swap, 44,872 cells of 0.850 mm2, so the cells and banks take
+6.750 mm2. At the starting utilization of 52% the placeable core must be
+6.750 / 0.52 = 12.98 mm2, and with the reserved square (0.16 mm2) the core
+is 13.14 mm2. We take 7,819 sites of 0.48 um by 926 rows of 3.78 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - core
+     - 3,753.12 um
+     - 3,500.28 um
+     - 13.137 mm2, aspect 1.072
+   * - placeable core (core less the reserved square)
+     -
+     -
+     - 12.977 mm2, 52.0% utilized at the start
+   * - die
+     - 4,505 um
+     - 4,250 um
+     - 19.146 mm2 (die_area_um2 19,146,250)
+
+The core's lower left corner sits at (374.88, 378.0) um, on the routing
+grid and on a row boundary, and the margins of 371.7 to 377 um round it
+hold the seal ring and bond pads (140 um), the 180 um pad cells and a
+band of about 55 um for fill and the pad connections. The banks stand
+30 um from the west edge with 80 um between columns, and the two channels
+are 380 um (A) and 440 um (B) high. Placement, the clock trees and hold
+repair add cells, so the routed core is about 53% utilized.
 
 SRAM read path. The slow-corner access time from ``A_CLK`` to ``A_DOUT`` is
 9.05 ns, 9.50 ns with the 5% derate. After 0.35 ns of uncertainty and the
