@@ -144,3 +144,26 @@ reason = "board load of 10 pF from the specification, within the range of the pa
 
 [decks]
 extra_rules = false
+
+# OUTLINE
+# Fixed at RTL freeze from the synthesized area at a starting utilization of 52% (the specification, section Sizes
+# and margins).
+[[goal]]
+figure = "die_width_um"
+min = 4505.0
+max = 4505.0
+
+[[goal]]
+figure = "die_height_um"
+min = 4250.0
+max = 4250.0
+
+[[goal]]
+figure = "core_width_um"
+min = 3753.12
+max = 3753.12
+
+[[goal]]
+figure = "core_height_um"
+min = 3500.28
+max = 3500.28
