@@ -28,8 +28,12 @@ TOP_METAL_FILL = [
     ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),
 ]
-# The banks draw no Metal5 and no top metal, so fill on those layers may cross them.
+# The banks draw no Metal5, so Metal5 fill may cross them. The I/O fillers and corners of the pad ring draw no
+# Metal2, and the 800 um window at the north-east corner, which also holds the reserved square, misses the Metal2
+# minimum of 25% without fill over them.
 OVER_MACROS = {"Metal5"}
+OVER_RING = {"Metal2"}
+RING_FILLERS = ("sg13g2_Filler", "sg13g2_Corner")
 
 ACTIV = 1
 GATPOLY = 5
@@ -106,11 +110,12 @@ def main():
 
     # KEEP-OUTS
     # Macros are black boxes here, so their outlines stay empty on the layers that they draw and their shapes are
-    # not read. Pad cells, corners, I/O fillers and bond pads get no fill on any layer, so that no rule inside the
-    # pad ring is touched. The seal ring, whose outline holds the whole die, is no cell outline.
+    # not read. Pad cells and bond pads get no fill on any layer, and the I/O fillers and corners only Metal2 fill,
+    # so that no rule inside a pad is touched. The seal ring, whose outline holds the whole die, is no cell outline.
     keep_out = db.Region()
     for text in args.keep_out:
         keep_out.insert(parse_box(text).to_itype(dbu))
+    ring_fillers = db.Region()
     macros = [layout.cell(name).cell_index() for name in args.macro]
     macro_outlines = db.Region()
     outlines = db.Region()
@@ -121,15 +126,22 @@ def main():
         if instance.cell_index in macros:
             macro_outlines.insert(box.enlarged(um(1.0, dbu), um(1.0, dbu)))
         elif not core.contains(box.center()):
-            keep_out.insert(box.enlarged(um(PAD_RING_SPACE, dbu), um(PAD_RING_SPACE, dbu)))
+            margin = um(PAD_RING_SPACE, dbu)
+            if layout.cell(instance.cell_index).name.startswith(RING_FILLERS):
+                ring_fillers.insert(box.enlarged(margin, margin))
+            else:
+                keep_out.insert(box.enlarged(margin, margin))
         outlines.insert(box)
     keep_out.merge()
+    ring_fillers = ring_fillers.merged() - keep_out
     macro_outlines.merge()
     outlines.merge()
 
     # METAL FILL
     for name, layer, patterns, style, spacing in METAL_FILL:
         fillable = db.Region(area) - keep_out
+        if name not in OVER_RING:
+            fillable -= ring_fillers
         if name not in OVER_MACROS:
             fillable -= macro_outlines
         passes = [(fill_cell(layout, f"fill_{name}_{number}", layer, width, height), width, height)
@@ -152,7 +164,7 @@ def main():
         print(f"{name} filled")
 
     for name, layer, width, height, fill_space, drawn_space in TOP_METAL_FILL:
-        fillable = db.Region(area) - keep_out - macro_outlines
+        fillable = db.Region(area) - keep_out - ring_fillers - macro_outlines
         cell = fill_cell(layout, f"fill_{name}", layer, width, height)
         footprint = db.DBox(-fill_space / 2, -fill_space / 2, width + fill_space / 2, height + fill_space / 2)
         for x in range(area.left, area.right, um(TILE, dbu)):
@@ -168,7 +180,7 @@ def main():
     # ACTIV AND GATPOLY FILL
     # Only outside every instance outline, so no rule inside a cell or a pad can be touched, and 1.5 um from it,
     # which covers the cells' N-well overhang and the 1.0 um rule to it.
-    fillable = db.Region(area) - keep_out - macro_outlines
+    fillable = db.Region(area) - keep_out - ring_fillers - macro_outlines
     activ_free = (fillable - outlines.sized(um(ACTIV_CELL_SPACE, dbu))).merged()
     width, height = ACTIV_TILE
     activ = fill_cell(layout, "fill_Activ", ACTIV, width, height)
