@@ -59,3 +59,23 @@ ideal clocks.
      - 0
      - 0.977
      - :doc:`first_route`
+   * - second route, fixed outline
+     - 142ffb7
+     - GDS with fill and seal ring
+     - +1.440 (estimate)
+     - 0.000
+     - +0.231 slow, shift included (estimate)
+     - 0
+     - 0
+     - 0.971
+     - :doc:`second_route`
+   * - whole sign-off of the second route (full3)
+     - 9956972
+     - sign-off, three modes, three corners
+     - +1.559 (extracted)
+     - 0.000
+     - +0.025 (fast, extracted)
+     - 0
+     - 0
+     - 0.971
+     - :doc:`signoff`
