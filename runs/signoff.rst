@@ -6,7 +6,8 @@ the routed layout of the second route and its GDS, in the ``func``,
 ``shift`` and ``bist`` modes at the slow, typical and fast corners. Run
 full2 read the GDS of commit 6793034 and recorded ``runs/signoff.csv``
 (``--record``). Run full3 read the GDS of commit 9956972, whose only
-change is Metal2 fill over the pad-ring fillers.
+change is Metal2 fill over the pad-ring fillers. Run full4 read the same
+GDS with the pending rows of commit f5434eb.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +107,11 @@ Metal5, and the pad ring corner, whose fillers draw no Metal2; with fill
 over those fillers the window holds 41.0% of Metal2, and run full3 found no
 marker. Its drc row was then removed as well, which leaves only the
 electrical item open.
+
+Run full4, with those rows removed, ended::
+
+    OPEN  electrical   19 of 28 items passed, 298 s
+    SIGNOFF OPEN pyrite (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
 
 What stays open is in ``signoff/pending``:
 
