@@ -1,6 +1,9 @@
 # SYNTHESIS
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# The same settings with every module kept, for the cell count of each unit.
+SYNTHESIZE_UNITS = gatesyn tools/synth_units.tcl
+
 # LAYOUT
 LAYOUT = laypnr -exit
 
