@@ -23,7 +23,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [get_ports {vout_data[*] vout_pclk vout_fv vout_lv spi_miso irq}]
+set_load 10.0 [get_ports {vout_data[*] vout_pclk vout_fv vout_lv irq}]
+# The SPI output is built for a 9 pF board load, which with the three-state pad's own 0.25 pF stays within the
+# 10 pF range of its characterization (Pyrite-NUC interface, section Board loads).
+set_load 9.0 [get_ports spi_miso]
 
 # VIDEO INPUT
 set_input_delay -clock vin_pclk -max 18.0 [get_ports {vin_data[*] vin_fv vin_lv}]

@@ -112,6 +112,37 @@ Ports
 The other 36 pads are supplies: 4 VDD, 4 VSS, 14 IOVDD and 14 IOVSS. The
 pad order and bond map are in the integration notes.
 
+Board loads
+-----------
+
+The outputs are timed with these loads on the board side of each pad. The
+pad's own pin capacitance comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Pad cell
+     - Board load
+     - Pad pin
+     - Total
+   * - ``vout_data``, ``vout_pclk``, ``vout_fv``, ``vout_lv``, ``irq``
+     - ``sg13g2_IOPadOut16mA``
+     - 10 pF
+     - 0.25 pF
+     - 10.25 pF
+   * - ``spi_miso``
+     - ``sg13g2_IOPadTriOut16mA``
+     - 9 pF
+     - 0.25 pF
+     - 9.25 pF
+
+``spi_miso`` is built for a board load of at most 9 pF, which covers a
+host's input and a short trace. Its pad stays three-state, because the
+slave releases ``spi_miso`` while ``spi_cs_n`` is high, and the kit
+characterizes the three-state pad up to 10 pF, pad pin included. A larger
+load on ``spi_miso`` lies outside those tables.
+
 Video input
 -----------
 

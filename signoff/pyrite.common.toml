@@ -62,7 +62,13 @@ load_ff = 10000
 name = "spi_miso"
 modes = ["shift"]
 output_ns = [0.0, 8.0]
-load_ff = 10000
+load_ff = 9000
+
+# The SPI output's board load, in every mode (Pyrite-NUC interface, section Board loads).
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "bist"]
+load_ff = 9000
 
 [[timing.port]]
 name = "irq"
@@ -137,13 +143,11 @@ names = ["u_scan_lockup_*"]
 reason = "lockup latches between scan chain segments on different clock trees"
 
 # PAD PINS
-# The board's 10 pF lies beyond the output pads' Liberty limits, though inside their tables.
+# The board loads of 10 pF (video outputs, irq) and 9 pF (spi_miso) lie beyond the output pads' Liberty limits,
+# though inside their tables.
 [[timing.macro_pin]]
 name = ["u_pad_vout_*/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad"]
-reason = "board load of 10 pF from the specification, within the range of the pad's delay tables"
-
-[decks]
-extra_rules = false
+reason = "board loads of 10 pF from the specification and of 9 pF on spi_miso (Pyrite-NUC interface, section Board loads), within the range of the pad's delay tables"
 
 # OUTLINE
 # Fixed at RTL freeze from the synthesized area at a starting utilization of 52% (the specification, section Sizes

@@ -1,0 +1,5 @@
+include = "signoff/pyrite.common.toml"
+name = "pyrite-extra"
+
+[decks]
+extra_rules = true
