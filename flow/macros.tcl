@@ -61,6 +61,28 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         {*}[lmap value $reserved {expr {round($value * $dbu)}}]
 }
 
+# The power grid draws its Metal1 rails along the rows, so the rows end at the square's west edge.
+lassign [lmap value $reserved {expr {round($value * $dbu)}}] square_x1 square_y1 square_x2 square_y2
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $square_x1 || [$box xMin] >= $square_x2 || [$box yMax] <= $square_y1 || [$box yMin] >= $square_y2} {
+        continue
+    }
+    lassign [$row getOrigin] row_x row_y
+    set spacing [$row getSpacing]
+    set sites [expr {($square_x1 - $row_x) / $spacing}]
+    set name [$row getName]
+    set site [$row getSite]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $row_x $row_y $orientation HORIZONTAL $sites $spacing
+    }
+    incr cut
+}
+puts "cut $cut rows at the reserved square"
+
 # LEGALITY
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set placed {}
