@@ -40,6 +40,17 @@ $(BUILD)/synth/pyr_chip.v: $(BUILD)/synth.sum
 	$(SYNTHESIZE) $(BUILD)/synth $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
 	grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth.log
 
+# CELLS BY UNIT
+.PHONY: unit-cells
+$(BUILD)/synth_units/pyr_chip_units.v: $(RTL_FILES) tools/synth_units.tcl $(SDC_FILES)
+	rm -rf $(BUILD)/synth_units
+	mkdir -p $(BUILD)/synth_units
+	$(SYNTHESIZE_UNITS) $(BUILD)/synth_units $(RTL_FILES) > $(BUILD)/synth_units/synth.log 2>&1 \
+		|| (tail -20 $(BUILD)/synth_units/synth.log; false)
+
+unit-cells: $(BUILD)/synth_units/pyr_chip_units.v
+	python3 scripts/unit_cells.py $<
+
 # LAYOUT STAGES
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 $(BUILD)/macros.odb: $(BUILD)/macros.sum
@@ -150,12 +161,17 @@ layout-image: $(BUILD)/reports/layout.png
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure, each judged by a script of the project.
-.PHONY: own-checks scan-shift sim-checks sim-checks-netlist check-floorplan-final clock-report signoff
+.PHONY: own-checks scan-shift scan-capture sim-checks sim-checks-netlist check-floorplan-final check-reserved \
+	clock-report skew-budget signoff
 SIM_CHECKS = FOURSTATE_SIM='$(FOURSTATE_SIM)' FOURSTATE_SIM_GATES='$(FOURSTATE_SIM_GATES)' python3 scripts/sim_checks.py
 
 scan-shift: $(BUILD)/final/pyr_chip.v $(BUILD)/reports/chains.txt
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final/pyr_chip.v --chains $(BUILD)/reports/chains.txt \
 		--build build/scan_shift --simulator '$(SCAN_SIMULATE)'
+
+scan-capture: $(BUILD)/final/pyr_chip.v $(BUILD)/reports/chains.txt
+	python3 scripts/scan_capture.py --netlist $(BUILD)/final/pyr_chip.v --chains $(BUILD)/reports/chains.txt \
+		--build build/scan_capture --simulator '$(SCAN_SIMULATE)'
 
 sim-checks:
 	$(SIM_CHECKS) reset latency sumstore
@@ -184,7 +200,20 @@ check-floorplan-final: $(CLOCK_REPORT)/stitch.def $(BUILD)/final/pyr_chip.def $(
 	python3 scripts/check_floorplan.py --def $(CLOCK_REPORT)/stitch.def --stage stitch --chains $(BUILD)/reports/chains.txt
 	python3 scripts/check_floorplan.py --def $(BUILD)/final/pyr_chip.def --stage final --chains $(BUILD)/reports/chains.txt
 
-own-checks: scan-shift sim-checks sim-checks-netlist check-floorplan-final clock-report
+# Every shape on Metal1 to Metal5 inside the reserved square, in the routed DEF and in the final GDS.
+check-reserved: $(BUILD)/final/pyr_chip.def $(BUILD)/final/pyr_chip.gds
+	$(PYTHON_EXE) scripts/check_reserved.py --def $(BUILD)/final/pyr_chip.def --map $(PLATFORM)/sg13g2.map \
+		$(addprefix --lef ,$(GDS_LEF))
+	$(PYTHON_EXE) scripts/check_reserved.py --gds $(BUILD)/final/pyr_chip.gds
+
+# Setup and hold margins with ideal clocks on the placed layout, from which the skew bounds are derived.
+skew-budget: $(BUILD)/place.def
+	@mkdir -p $(CLOCK_REPORT)
+	BUDGET_DEF=$< BUDGET_OUT=$(CLOCK_REPORT)/skew_budget.tsv openroad -no_init -exit scripts/skew_budget.tcl \
+		> $(CLOCK_REPORT)/skew_budget.log 2>&1 || (tail $(CLOCK_REPORT)/skew_budget.log; false)
+	cat $(CLOCK_REPORT)/skew_budget.tsv
+
+own-checks: scan-shift scan-capture sim-checks sim-checks-netlist check-floorplan-final check-reserved clock-report
 
 # SIGN-OFF
 # Everything from a clean checkout: the layout to GDS, the whole sign-off, then the project's own checks.

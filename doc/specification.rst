@@ -431,11 +431,12 @@ which ``clk`` reaches every domain through the test multiplexers, is timed
 as well.
 
 The clock trees are built for 0.25 ns of skew. After routing, the
-registers of each clock or gated branch must arrive within 0.6 ns of each
-other at the slow corner, and every bank must be clocked 0.6 to 1.0 ns
-ahead of the registers within 300 um of its clock pin (see Sizes and
-margins). Timing itself is judged with the propagated clocks, so these
-bounds only guard the structure of the trees.
+registers of each clock or gated branch must arrive within the skew bound
+of their clock at the slow corner, and every bank must be clocked 0.6 to
+1.0 ns ahead of the mean of the registers within 300 um of its clock pin,
+and at least 0.6 ns ahead of each of them (see Sizes and margins, where
+both are derived). Timing itself is judged with the propagated clocks, so
+these bounds guard the structure of the trees.
 
 Test
 ----
@@ -503,6 +504,68 @@ on TopMetal1 and TopMetal2.
 Sizes and margins
 -----------------
 
+Cell count. The first estimate of the design was about 31,000 cells.
+Synthesis at 8 lanes gives about 45,000 (44,964 cells, 8,060 of them
+registers, in the synthesis of the recorded layout). The size check takes
+its ceiling from a planned count of 62,000 cells, twice the estimate,
+because synthesis settings alone move the count by about half. A synthesis
+with the same settings that keeps every unit (``make unit-cells``) shows
+where the cells lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - correlation (``pyr_corr``, 8 lanes)
+     - 15,693
+     - 2,898
+   * - frame buffer (``pyr_fbuf``)
+     - 5,961
+     - 1,014
+   * - solver (``pyr_solver``)
+     - 4,403
+     - 514
+   * - coefficient store (``pyr_coef``)
+     - 3,718
+     - 866
+   * - accumulator (``pyr_accum``)
+     - 3,489
+     - 457
+   * - interpolation (``pyr_interp``)
+     - 2,997
+     - 412
+   * - correction (``pyr_correct``)
+     - 2,174
+     - 272
+   * - bank wrappers (``pyr_sram``, 12)
+     - 2,142
+     - 780
+   * - registers and SPI (``pyr_regs``, ``pyr_spi``)
+     - 1,434
+     - 370
+   * - video input (``pyr_vin``)
+     - 1,117
+     - 340
+   * - sequencer, BIST, video output, synchronizers, clock cells
+     - 659
+     - 136
+   * - core glue (``pyr_core``)
+     - 1,414
+     - 1
+   * - chip
+     - 45,202
+     - 8,060
+
+The difference from the estimate lies mostly in the correlation, which
+alone takes half the estimate. Its lanes' sums, the reference delay lines
+with their standby words, the copy of the sums for the minimum search, the
+history of sums and the stream word FIFOs hold 2,898 registers, and with
+the frame buffer's streams they hold half the registers of the chip.
+Buffers and inverters are 9,526 of the cells (21%), mostly fanout trees
+on these wide registers.
+
 Area and outline. One bank is 784.48 x 626.7 um, so the twelve take
 5.900 mm2. The outline is fixed from the synthesized netlist after the
 scan swap, 44,872 cells of 0.850 mm2, so the cells and banks take
@@ -554,6 +617,65 @@ compare are one bit each, copied to all 64 pins inside the wrapper, so
 each bank has about 154 input pins to hold-fix (11 + 64 + 64 + 2 functional,
 11 + 2 BIST), some 1,850 in all. The delay cells that still follow are
 counted in the cell estimate.
+
+Clock skew. Skew within a clock takes from the setup margin of its
+register paths at the slow corner, and adds to the hold delay that repair
+must insert at the fast corner. Each clock's bound at the slow corner is
+the smaller of two terms, with the paths into and out of the banks left
+out because the bank lead sets those:
+
+- Setup term: the worst setup slack of a path between two registers of
+  the clock, with ideal clocks after placement at the slow corner. No path
+  can lose more than the skew.
+- Hold term: with ideal clocks, the shortest register path at the fast
+  corner has a hold slack of 0.164 ns (a scan link in the ``shift`` mode,
+  which clocks every register from ``clk``). We let repair add at most one
+  delay cell to such a path (``sg13g2_dlygate4sd3_1``, about 0.29 ns at
+  the fast corner), so the fast-corner skew may reach 0.454 ns. The tree's
+  delays grow from the fast to the slow corner by the ratio of its mean
+  insertion delays, which gives the term at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup term (ns)
+     - Insertion ratio, slow to fast
+     - Hold term (ns)
+     - Skew bound (ns)
+   * - ``clk``
+     - 3.163
+     - 2.49
+     - 1.132
+     - 1.10
+   * - ``vin_pclk``
+     - 45.160
+     - 2.57
+     - 1.168
+     - 1.15
+   * - ``spi_sclk``
+     - 47.578
+     - 2.75
+     - 1.249
+     - 1.20
+   * - ``vout_pclk_div``
+     - 43.554
+     - 2.57
+     - 1.166
+     - 1.15
+
+The hold term binds every clock, and the bound is rounded down to 0.05 ns. The slacks come from ``make
+skew-budget`` on the placed layout and the ratios from ``make
+clock-report``, both on the layout recorded in the sign-off record. The
+clock report holds each clock and gated branch to its bound.
+
+Bank lead. The read path has about 1.2 ns of wire time without a lead,
+so every register within 300 um of a bank's clock pin must see the bank
+at least 0.6 ns ahead, which leaves the path 1.8 ns. The banks are aimed
+at 0.8 ns ahead of the mean of those registers, and the mean must stay
+within 0.6 to 1.0 ns. A larger lead at a single register only adds to the
+read path and to the bank's input hold, while the bank's input paths keep
+more than 9 ns, so the latest register is reported but not bounded.
 
 Search cycles. A pass covers ``CORR_LANES`` candidates over the
 128 x 96 window in 12,288 cycles, and ceil(289 / L) passes are needed.

@@ -1,13 +1,14 @@
 # BOUNDS
-# Skew and bank lead are judged at the slow corner, where setup and the bank hold margin are tight. The fast corner
-# is judged on sinks and trees alone. CLOCK_BOUNDS holds name and value pairs that override the run's corner.
-# The skew bound guards against a broken or unbalanced tree, not against timing, which sign-off judges with the
-# propagated clocks: the tree is built for 0.25 ns, and the read registers beside the far banks come up to 0.3 ns
-# later once routed.
+# Skew and bank lead are judged at the slow corner. Each clock's skew bound is derived from the setup margin at the
+# slow corner and the hold that repair may add at the fast corner (Pyrite-NUC specification, section Sizes and
+# margins). A bank must lead the mean of the registers within 300 um of its clock pin by 0.6 to 1.0 ns, and each of
+# them by at least 0.6 ns. The fast corner is judged on sinks and trees alone. CLOCK_BOUNDS holds name and value
+# pairs that override the run's corner, and a skew_max_ns there overrides every clock's bound.
 set bounds {
-    slow {skew_max_ns 0.60 lead_min_ns 0.60 lead_max_ns 1.00 sinks_min 1 tree_levels_min 1}
+    slow {lead_min_ns 0.60 lead_max_ns 1.00 sinks_min 1 tree_levels_min 1}
     fast {sinks_min 1 tree_levels_min 1}
 }
+set skew_bounds {clk 1.10 vin_pclk 1.15 spi_sclk 1.20 vout_pclk_div 1.15}
 set bank_count 12
 set neighbour_radius 300.0                      ;# um from a bank's clock pin
 set register_domains {
@@ -224,7 +225,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     set iterm [sta::sta_to_db_pin $pin]
     lassign [trace [$iterm getNet]] branch parity levels
-    set sink [list [insertion $pin $clocks $parity] $parity $levels [location $iterm]]
+    set sink [list [insertion $pin $clocks $parity] $parity $levels [location $iterm] [get_full_name $pin]]
     if {[[[$iterm getInst] getMaster] isBlock]} {
         dict set banks [plain [[$iterm getInst] getName]] $sink
         continue
@@ -245,9 +246,9 @@ set rows {}
 set extra_domains [lmap domain [dict keys $registers] {expr {$domain in $register_domains ? [continue] : $domain}}]
 foreach domain [concat $register_domains $extra_domains] {
     if {[dict exists $registers $domain]} {
-        lappend rows [list {*}$domain registers {*}[summary [dict get $registers $domain]] - - -]
+        lappend rows [list {*}$domain registers {*}[summary [dict get $registers $domain]] - - - - -]
     } else {
-        lappend rows [list {*}$domain registers 0 - - - - - - - - - -]
+        lappend rows [list {*}$domain registers 0 - - - - - - - - - - - -]
     }
 }
 
@@ -258,18 +259,27 @@ foreach bank [lsort [dict keys $banks]] {
     set sink [dict get $banks $bank]
     lassign [lindex $sink 3] bank_x bank_y
     set neighbours {}
+    set named {}
     foreach register $core_sinks {
         lassign [lindex $register 3] x y
         if {abs($x - $bank_x) + abs($y - $bank_y) <= $neighbour_radius} {
             lappend neighbours [lindex $register 0]
+            lappend named [list [lindex $register 0] [lindex $register 4] [lindex $register 3]]
         }
+    }
+    set named [lsort -real -index 0 $named]
+    foreach {end register} [list earliest [lindex $named 0] latest [lindex $named end]] {
+        lassign $register delay name xy
+        puts "$bank $end neighbour $name at [lmap value $xy {format %.0f $value}] um, [format %.3f $delay] ns"
     }
     if {![llength $neighbours]} {
         fail "no clk registers within $neighbour_radius um of $bank"
     }
     set reference [mean $neighbours]
+    set neighbours [lsort -real $neighbours]
     lappend rows [list clk $bank bank {*}[summary [list $sink]] [llength $neighbours] $reference \
-        [expr {$reference - [lindex $sink 0]}]]
+        [expr {$reference - [lindex $sink 0]}] [expr {[lindex $neighbours 0] - [lindex $sink 0]}] \
+        [expr {[lindex $neighbours end] - [lindex $sink 0]}]]
 }
 
 # FORWARDED CLOCK
@@ -299,7 +309,7 @@ if {![llength $launching]} {
 }
 set reference [mean $launching]
 lappend rows [list $forwarded_clock port port {*}[summary [list $port_sink]] [llength $launching] $reference \
-    [expr {$reference - [lindex $port_sink 0]}]]
+    [expr {$reference - [lindex $port_sink 0]}] - -]
 
 # TABLE
 proc cell {value} {
@@ -310,7 +320,7 @@ proc cell {value} {
 }
 
 set columns {clock group kind sinks inverted levels_min levels_max insertion_min_ns insertion_mean_ns insertion_max_ns
-    skew_ns reference_sinks reference_ns lead_ns}
+    skew_ns reference_sinks reference_ns lead_ns lead_min_ns lead_max_ns}
 file mkdir $out_dir
 set table_file [file join $out_dir clocks_$corner.tsv]
 set output [open $table_file w]
@@ -326,7 +336,8 @@ puts "clock table: $table_file"
 # JUDGE
 set faults {}
 foreach row $rows {
-    lassign $row clock group kind sinks inverted levels_min levels_max low mean high skew reference_sinks reference lead
+    lassign $row clock group kind sinks inverted levels_min levels_max low mean high skew reference_sinks reference lead \
+        lead_low lead_high
     set label "$clock $group"
     if {$kind eq "registers"} {
         if {[list $clock $group] ni $register_domains} {
@@ -336,8 +347,18 @@ foreach row $rows {
             lappend faults "$label has $sinks sinks"
             continue
         }
-        if {[dict exists $limits skew_max_ns] && $skew > [dict get $limits skew_max_ns]} {
-            lappend faults "$label skew [format %.3f $skew] ns over [dict get $limits skew_max_ns] ns"
+        if {[dict exists $limits skew_max_ns]} {
+            set skew_max [dict get $limits skew_max_ns]
+        } elseif {$corner eq "slow" && [dict exists $skew_bounds $clock]} {
+            set skew_max [dict get $skew_bounds $clock]
+        } elseif {$corner eq "slow"} {
+            lappend faults "$label has no skew bound"
+            continue
+        } else {
+            set skew_max ""
+        }
+        if {$skew_max ne "" && $skew > $skew_max} {
+            lappend faults "$label skew [format %.3f $skew] ns over $skew_max ns"
         }
     }
     if {$kind in {registers bank} && [dict exists $limits tree_levels_min] &&
@@ -350,6 +371,12 @@ foreach row $rows {
         }
         if {[dict exists $limits lead_max_ns] && $lead > [dict get $limits lead_max_ns]} {
             lappend faults "$label leads by [format %.3f $lead] ns, over [dict get $limits lead_max_ns] ns"
+        }
+        # The read path needs the least lead at every neighbour, while a larger lead only adds to the read path
+        # and to the bank's input hold, so the latest neighbour is reported but not judged.
+        if {[dict exists $limits lead_min_ns] && $lead_low < [dict get $limits lead_min_ns]} {
+            lappend faults "$label leads its earliest neighbour by [format %.3f $lead_low] ns,\
+                under [dict get $limits lead_min_ns] ns"
         }
     }
 }
