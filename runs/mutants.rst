@@ -16,6 +16,9 @@ and 20 in control logic (14 must be caught).
    * - with the checks below
      - 26 of 30
      - 19 of 20
+   * - with the stream flush check
+     - 26 of 30
+     - 20 of 20
 
 Checks added for the survivors:
 
@@ -33,6 +36,9 @@ Checks added for the survivors:
   one cycle there and the mutant flips the bit twice.
 - A frame cut after three lines, then two normal frames, with the frame
   error and the falling ``vout_fv`` before the next frame checked.
+- A coefficient write about 20 us into a search aborts the cycle, and the
+  two rejected cycles that follow must give the SAD and shift of their
+  case files. This is the ``rejects`` run.
 
 The four survivors show nothing at the pins:
 
@@ -47,5 +53,44 @@ The four survivors show nothing at the pins:
 - The solver clocked on the falling edge moves its events by half a cycle,
   which a zero-delay simulation cannot tell from the real one.
 
-Not looked at: the one control survivor (a stream flush stuck at 0 in the
-frame buffer), since that draw passes.
+Stream flush
+------------
+
+The stream flush clears the frame buffer's request queues, read tags,
+credits and word FIFOs. The correlation raises it for one cycle when a
+search starts and holds it through an abort, and the interpolation raises
+it only through an abort. A search or an accumulation that runs to its end
+pops every word it asked for, so the FIFOs are already empty at the next
+start. The flush therefore matters only after an abort in mid-search or
+mid-accumulation, which a coefficient write over SPI or a BIST start
+brings. The datapath reset would clear the FIFOs too, but neither path
+applies it.
+
+In the control survivor the flush no longer reaches the FIFO fill counts.
+The read and write pointers and the credits still return to zero, while
+each fill count keeps the words it had. In the bench the write lands with
+two words in each of streams 0 to 2 (fill 0x2a). The next search pops two
+old words at once on every stream. Its credits start from zero, so each
+stream fetches three more words into its three-entry FIFO, which
+overwrites words and wraps the fill count. The mutant fails the
+``rejects`` run with these lines::
+
+    ERROR at 11561.640 us: minimum on the edge: SAD reads 0x00a0cfe2, expected 0x06ef5a7
+    ERROR at 30000.001 us: watchdog: run rejects still going after 30000 us, waiting for too little motion: cycle decision
+
+The bench with this check passes on the RTL (all nine runs, 39 s of runs
+in all). Sign-off catches mutant 105 in the ``rejects`` run, and the four
+survivors above remain. Coverage is unchanged at 94.07% of lines (2,029 of
+2,157) and 91.57% of branches (858 of 937). The step adds about 2 ms of
+simulated time to the ``rejects`` run (15 to 17 ms, about 0.6 s of run
+time).
+
+The check has two gaps:
+
+- It tests the abort in a search only. An abort in an accumulation or by a
+  BIST start leaves words the same way, and every flush reaches the fill
+  counts through the same mux, so we did not add those cases.
+- The bench cannot see the fill counts, so the check relies on the streams
+  holding words when the write arrives. They do at the point that the
+  SPI timing gives now, and a change of that timing or of the search's
+  fetch order should be followed by a fresh mutant run.

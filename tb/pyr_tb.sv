@@ -87,6 +87,7 @@ module pyr_tb;
 
     localparam int PHASE_INIT = 0;
     localparam int PHASE_WAIT = 1;
+    localparam int PHASE_SEARCH = 3;
     localparam int PHASE_SOLVE = 5;
     localparam int PHASE_BIST = 8;
 
@@ -1390,13 +1391,55 @@ module pyr_tb;
         expect_no_errors("learning");
     endtask
 
+    // The write lands about 20 us into the search, while every stream of the search holds words. The
+    // abort must flush them, or the next search starts on stale words, so the next cycle is checked
+    // against its case file. Pixel (2, 3) lies outside every row that a search reads.
+    task automatic search_cut_by_write(input int previous, input int current, input string what);
+        logic [15:0] status;
+        int          phase = -1;
+        int          band;
+        int          count;
+        int          code;
+        bit          initializing;
+
+        queue_frame(previous, 1'b0);
+        queue_frame(current, 1'b0);
+        video_hold = 1'b0;
+        wait_camera_idle({what, ": frames"});
+        video_hold = 1'b1;
+        for (int attempt = 0; attempt < 20 && phase != PHASE_SEARCH; attempt++) begin
+            read_state(phase, band, count, code, initializing);
+        end
+        if (phase != PHASE_SEARCH) begin
+            fail($sformatf("%s: STATE phase %0d after the frames, expected the search", what, phase));
+        end
+
+        coef_write(2, 3, 32'h4321, 32'hFF80);
+        for (int attempt = 0; attempt < 50; attempt++) begin
+            read_state(phase, band, count, code, initializing);
+            if (phase == PHASE_WAIT) begin
+                break;
+            end
+        end
+        if (phase != PHASE_WAIT || band != 0 || count != 0) begin
+            fail($sformatf("%s: STATE phase %0d band %0d count %0d, expected phase 1 band 0 count 0",
+                           what, phase, band, count));
+        end
+        reg_read(REG_STATUS, status);
+        if (status !== 16'h0000 || irq !== 1'b0) begin
+            fail($sformatf("%s: STATUS 0x%04h, irq %b after the cut search", what, status, irq));
+        end
+    endtask
+
     task automatic run_rejects();
         start_chip();
         band_frames = 4;
         reg_write(REG_IRQ_EN, CYCLE_DECIDED | BAND_SOLVED);
         video_hold = 1'b1;
+        search_cut_by_write(WORKLOAD_FRAME, WORKLOAD_FRAME + 1, "coefficient write in a search");
         learning_cycle(EDGE_FRAME, EDGE_FRAME + 1, REJECTS_SET, 0, 1'b0, "minimum on the edge");
         learning_cycle(WORKLOAD_FRAME, WORKLOAD_FRAME, REJECTS_SET, 1, 1'b0, "too little motion");
+        coef_check(2, 3, "written in a search");
         coef_check(5, 80, "after rejected cycles");
         expect_no_errors("rejected cycles");
     endtask
