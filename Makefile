@@ -217,22 +217,70 @@ own-checks: scan-shift scan-capture sim-checks sim-checks-netlist check-floorpla
 
 # SIGN-OFF
 # Everything from a clean checkout: the layout to GDS, the whole sign-off, then the project's own checks.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off run.
+SIGNOFF_FLAGS ?=
 signoff: gds layout-image
-	signoff run signoff/pyrite.toml
+	signoff run signoff/pyrite.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # HAND-OFF VIEWS
-# GDS, netlist, abstract LEF, a Liberty timing view for each corner, the SPEF and the constraints of every mode.
-.PHONY: views
+# Every view is made from the signed-off layout in build/flow/final and the committed constraints. The layout's
+# files are named by their full path, which no rule of the flow matches, so that a view never rebuilds the layout.
+.PHONY: views views-open
+VIEWS = $(BUILD)/views
+SIGNED_OFF = $(abspath $(BUILD)/final)
 VIEW_CORNERS = slow typ fast
+VIEW_FILES = pyr_chip.gds pyr_chip.v pyr_chip.lef $(notdir $(SDC_FILES)) \
+             $(foreach corner,$(VIEW_CORNERS),pyr_chip_$(corner).spef pyr_chip_$(corner).lib)
 
-$(BUILD)/views/pyr_chip_%.lib: $(BUILD)/final/pyr_chip.def flow/views.tcl $(SDC_FILES)
+# The layout tool does not implement adjust_rc, so OpenROAD extracts each corner from the signed-off DEF, as the
+# sign-off command does. The kit's rules are nominal, and the slow and fast corners take 1.12 and 0.88 times their
+# capacitance.
+CAP_SCALE_slow = 1.12
+CAP_SCALE_typ = 1.0
+CAP_SCALE_fast = 0.88
+
+$(VIEWS)/pyr_chip_%.spef: $(SIGNED_OFF)/pyr_chip.def
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	@printf '%s\n' $(foreach lef,$(GDS_LEF),'read_lef $(lef)') 'read_def $<' 'set_thread_count 4' \
+		'extract_parasitics -ext_model_file $(PLATFORM)/IHP_rcx_patterns.rules' \
+		'adjust_rc -res_factor 1.0 -cc_factor $(CAP_SCALE_$*) -gndc_factor $(CAP_SCALE_$*)' 'write_spef $@' \
+		> $(BUILD)/logs/views_$*_spef.tcl
+	openroad -no_init -exit $(BUILD)/logs/views_$*_spef.tcl > $(BUILD)/logs/views_$*_spef.log 2>&1 \
+		|| (tail -30 $(BUILD)/logs/views_$*_spef.log; false)
+
+$(VIEWS)/pyr_chip_%.lib: $(VIEWS)/pyr_chip_%.spef $(SIGNED_OFF)/pyr_chip.odb flow/views.tcl $(SDC_FILES)
 	@mkdir -p $(BUILD)/logs
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -30 $(BUILD)/logs/views_$*.log; false)
 
-views: $(addprefix $(BUILD)/views/pyr_chip_,$(addsuffix .lib,$(VIEW_CORNERS))) $(BUILD)/final/pyr_chip.gds
-	cp $(BUILD)/final/pyr_chip.gds $(BUILD)/final/pyr_chip.v $(SDC_FILES) $(BUILD)/views/
-	ls -l $(BUILD)/views
+# The slow session also writes the abstract and the netlist.
+$(VIEWS)/pyr_chip.lef $(VIEWS)/pyr_chip.v: $(VIEWS)/pyr_chip_slow.lib
+	@test -s $@ || (echo "$@ was not written with $<"; false)
+
+$(VIEWS)/pyr_chip.gds: $(SIGNED_OFF)/pyr_chip.gds
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Files of earlier hand-offs that are no view any more are removed.
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	rm -f $(filter-out $^,$(wildcard $(VIEWS)/*))
+	ls -l $(VIEWS)
+
+# Each corner's timing view is opened alone, and the netlist with that corner's SPEF and every mode in a session of
+# its own, because a timing view defines a cell named pyr_chip like the netlist's top.
+views-open:
+	@status=0; for corner in $(VIEW_CORNERS); do for part in liberty design; do \
+		log=$(BUILD)/logs/views_open_$${part}_$$corner.log; \
+		OPEN_VIEWS=$(VIEWS) OPEN_CORNER=$$corner OPEN_PART=$$part openroad -no_init -exit scripts/open_views.tcl \
+			> $$log 2>&1 || status=1; \
+		grep -E '^(FAIL|open views:)' $$log || tail -5 $$log; \
+	done; done; \
+	$(PYTHON_EXE) scripts/open_views.py --gds $(VIEWS)/pyr_chip.gds --lef $(VIEWS)/pyr_chip.lef \
+		--tech-lef $(PLATFORM)/lef/sg13g2_tech.lef || status=1; \
+	exit $$status
 
 # BOND MAP
 # The pad list in the integration notes is generated from the pad table and the routed DEF.

@@ -87,25 +87,119 @@ SRAM. A pattern takes 1,008 shift cycles, 40.3 us at 25 MHz. The outputs
 are timed for a strobe 16 ns after the rising edge of ``clk`` (the ``shift``
 mode constraints).
 
+A pattern is loaded with ``scan_en`` high, captured by one ``clk`` pulse
+with ``scan_en`` low, and unloaded while the next pattern is loaded. The
+16 flops of the SPI read shift register take the falling edge of ``clk``
+in test mode and capture on it. The 768 bank read registers take
+``A_DOUT`` in every cycle, and a disabled bank's output is unknown on
+silicon, so a tester masks those bits after capture. ``make scan-capture``
+runs this on the routed netlist and compares each unloaded bit with the
+next state found by depositing the same state into the registers and
+clocking them once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - patterns
+     - 6, random
+   * - shift cycles a load, overlapped with the unload of the last pattern
+     - 1,008
+   * - capture cycles
+     - 1 a pattern
+   * - tester cycles for 6 patterns, (6 + 1) x 1,008 + 6
+     - 7,062
+   * - test time at 25 MHz
+     - 282.5 us
+   * - bits compared
+     - 48,360 (8,060 flops), none unknown or different
+
+These patterns show that capture through the chains gives the netlist's
+own next state. They are no ATPG set and give no fault coverage.
+
 Memory test
 -----------
 
 The BIST runs March C- on all twelve banks in two groups of six and is
-started over SPI:
+started over SPI. The sequence below is the one the chip testbench runs
+(``+test=bist``), with ``spi_sclk`` at 10 MHz in mode 0. A write frame is
+24 clocks (0, address[6:0], data[15:0]) and a read frame 32 clocks
+(1, address[6:0], 8 turnaround clocks, then data[15:0] on ``spi_miso``),
+both most significant bit first. The frames are shown as the bits on
+``spi_mosi``.
 
-#. Set ``IRQ_EN[2]`` if ``irq`` is to signal the end.
-#. Write ``CTRL`` with ``bist_start`` (bit 9) set and the other bits as
-   wanted. The start waits for the end of a frame in progress.
-#. Wait for ``bist_done`` in ``STATUS`` or on ``irq``. The test takes
-   42,265 core cycles, 483 us at 87.5 MHz, from the start.
-#. Read ``BIST_STATUS``: bit 1 is the fail flag and bits 7:4 the first
-   failing bank when bit 8 is set. ``BIST_MAP`` has one bit for each
-   failing bank.
-#. Clear ``bist_done`` by writing 1 to ``STATUS[2]``.
+.. list-table::
+   :header-rows: 1
 
-Bank numbers are C0 to C4 = 0 to 4, F0 to F4 = 5 to 9, S0 = 10 and
-S1 = 11. After the test the stores are initialized and the video port
-opens at the next frame start.
+   * - Step
+     - Frame
+     - Register
+     - Value
+   * - enable the BIST interrupt
+     - write ``0x030004``
+     - ``IRQ_EN``
+     - 0x0004 (``bist_done``)
+   * - start
+     - write ``0x010205``
+     - ``CTRL``
+     - 0x0205 (``bist_start`` with learning and normalization on)
+   * - confirm the start is taken
+     - read ``0x81000000``
+     - ``CTRL``
+     - bit 9 reads 1 until the test ends
+   * - wait for the BIST phase
+     - read ``0x84000000``, repeated
+     - ``STATE``
+     - [3:0] = 8, within 20 reads
+   * - check busy
+     - read ``0x98000000``
+     - ``BIST_STATUS``
+     - 0x0004
+   * - wait for the end
+     - none
+     - ``irq`` high
+     -
+   * - result
+     - read ``0x98000000``
+     - ``BIST_STATUS``
+     - 0x0001 on a pass
+   * - failing banks
+     - read ``0x99000000``
+     - ``BIST_MAP``
+     - 0x0000 on a pass
+   * - status
+     - read ``0x82000000``
+     - ``STATUS``
+     - 0x0004
+   * - clear ``bist_done``
+     - write ``0x020004``
+     - ``STATUS``
+     - ``irq`` falls
+   * - wait until the stores are initialized
+     - read ``0x84000000``, repeated
+     - ``STATE``
+     - [14] = 0 and [3:0] neither 0 nor 8
+   * - check the start bit has cleared
+     - read ``0x81000000``
+     - ``CTRL``
+     - 0x0005
+
+The test takes 42,265 core cycles from the 24th rising edge of
+``spi_sclk`` in the start frame to the rise of ``irq`` (483 us at
+87.5 MHz, ``bench_bist_cycles`` in the sign-off record, against 45,000).
+A tester without access to ``irq`` polls ``STATUS`` bit 2 instead. A
+start during a frame waits for the frame to end, and a frame that starts
+during the test is dropped whole.
+
+On a fail, ``BIST_STATUS`` has bit 1 set and bits 7:4 give the first
+failing bank, valid with bit 8, and ``BIST_MAP`` has one bit for each
+failing bank. The testbench's stuck bit in F3 reads ``BIST_STATUS`` =
+0x0183 and ``BIST_MAP`` = 0x0100. The banks have no redundancy, so the
+tester logs both registers for failure analysis and rejects the die. Bank
+numbers are C0 to C4 = 0 to 4, F0 to F4 = 5 to 9, S0 = 10 and S1 = 11.
+After the test the stores are initialized and the video port opens at the
+next frame start.
 
 Hand-off views
 --------------
