@@ -230,8 +230,11 @@ signoff: gds layout-image
 VIEWS = $(BUILD)/views
 SIGNED_OFF = $(abspath $(BUILD)/final)
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift bist
 VIEW_FILES = pyr_chip.gds pyr_chip.v pyr_chip.lef $(notdir $(SDC_FILES)) \
              $(foreach corner,$(VIEW_CORNERS),pyr_chip_$(corner).spef pyr_chip_$(corner).lib)
+VIEW_PATHS = $(addprefix $(VIEWS)/,$(VIEW_FILES))
+STALE_VIEWS = $(filter-out $(VIEW_PATHS),$(wildcard $(VIEWS)/*))
 
 # The layout tool does not implement adjust_rc, so OpenROAD extracts each corner from the signed-off DEF, as the
 # sign-off command does. The kit's rules are nominal, and the slow and fast corners take 1.12 and 0.88 times their
@@ -249,15 +252,21 @@ $(VIEWS)/pyr_chip_%.spef: $(SIGNED_OFF)/pyr_chip.def
 	openroad -no_init -exit $(BUILD)/logs/views_$*_spef.tcl > $(BUILD)/logs/views_$*_spef.log 2>&1 \
 		|| (tail -30 $(BUILD)/logs/views_$*_spef.log; false)
 
-$(VIEWS)/pyr_chip_%.lib: $(VIEWS)/pyr_chip_%.spef $(SIGNED_OFF)/pyr_chip.odb flow/views.tcl $(SDC_FILES)
+# One session a corner, each timed with its own SPEF. The slow session also writes the abstract and the netlist.
+define view_session
 	@mkdir -p $(BUILD)/logs
-	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -30 $(BUILD)/logs/views_$*.log; false)
+	VIEW_CORNER=$(1) $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 || (tail -30 $(BUILD)/logs/views_$(1).log; false)
+endef
 
-# The slow session also writes the abstract and the netlist.
-$(VIEWS)/pyr_chip.lef $(VIEWS)/pyr_chip.v: $(VIEWS)/pyr_chip_slow.lib
-	@test -s $@ || (echo "$@ was not written with $<"; false)
+$(VIEWS)/pyr_chip_slow.lib $(VIEWS)/pyr_chip.lef $(VIEWS)/pyr_chip.v &: $(VIEWS)/pyr_chip_slow.spef \
+		$(SIGNED_OFF)/pyr_chip.odb flow/views.tcl $(SDC_FILES)
+	$(call view_session,slow)
+
+$(VIEWS)/pyr_chip_%.lib: $(VIEWS)/pyr_chip_%.spef $(SIGNED_OFF)/pyr_chip.odb flow/views.tcl $(SDC_FILES)
+	$(call view_session,$*)
 
 $(VIEWS)/pyr_chip.gds: $(SIGNED_OFF)/pyr_chip.gds
+	@mkdir -p $(VIEWS)
 	cp $< $@
 
 $(VIEWS)/%.sdc: constraints/%.sdc
@@ -265,18 +274,19 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # Files of earlier hand-offs that are no view any more are removed.
-views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
-	rm -f $(filter-out $^,$(wildcard $(VIEWS)/*))
+views: $(VIEW_PATHS)
+	$(if $(STALE_VIEWS),rm -f $(STALE_VIEWS))
 	ls -l $(VIEWS)
 
-# Each corner's timing view is opened alone, and the netlist with that corner's SPEF and every mode in a session of
-# its own, because a timing view defines a cell named pyr_chip like the netlist's top.
+# Each corner's timing view is opened alone, and the netlist with that corner's SPEF once for each mode, because a
+# timing view defines a cell named pyr_chip like the netlist's top.
 views-open:
-	@status=0; for corner in $(VIEW_CORNERS); do for part in liberty design; do \
-		log=$(BUILD)/logs/views_open_$${part}_$$corner.log; \
-		OPEN_VIEWS=$(VIEWS) OPEN_CORNER=$$corner OPEN_PART=$$part openroad -no_init -exit scripts/open_views.tcl \
-			> $$log 2>&1 || status=1; \
-		grep -E '^(FAIL|open views:)' $$log || tail -5 $$log; \
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in liberty $(VIEW_MODES); do \
+		part=$$(test $$mode = liberty && echo liberty || echo design); \
+		log=$(BUILD)/logs/views_open_$${corner}_$$mode.log; \
+		OPEN_VIEWS=$(VIEWS) OPEN_CORNER=$$corner OPEN_PART=$$part OPEN_MODE=$$mode \
+			openroad -no_init -exit scripts/open_views.tcl > $$log 2>&1 || status=1; \
+		grep -E '^open views:' $$log || (echo "open views: FAIL $$log ends without a result"; tail -5 $$log); \
 	done; done; \
 	$(PYTHON_EXE) scripts/open_views.py --gds $(VIEWS)/pyr_chip.gds --lef $(VIEWS)/pyr_chip.lef \
 		--tech-lef $(PLATFORM)/lef/sg13g2_tech.lef || status=1; \

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the
-requirements and the plan, each working concrete cases through it. A
+specification and the plan, each working concrete cases through it. A
 second reading of the plan added four cases (S1 to S4). Every finding
 below had a failing case. The last column names the testbench run
 (``+test=NAME``) or the flow run that covers it.

@@ -204,26 +204,98 @@ next frame start.
 Hand-off views
 --------------
 
-``make views`` writes into ``build/flow/views``:
+``make views`` writes the hand-off views into ``build/flow/views``. They are
+made from the signed-off layout in ``build/flow/final`` (``pyr_chip.odb``,
+its DEF and GDS) and the committed constraints alone, and the target never
+reruns a layout stage. Each file can also be made alone by naming it as
+the target.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - layout with fill and seal ring
+     - Target
+     - Corner or mode
+     - Use
+   * - layout with seal ring and fill
      - ``pyr_chip.gds``
-   * - netlist without filler, pad-ring filler and bond-pad cells
+     - ``gds``, copied by ``views``
+     - all
+     - mask data, DRC and LVS
+   * - routed netlist without filler, pad-ring filler, corner and
+       bond-pad cells
      - ``pyr_chip.v``
+     - ``views``, slow session
+     - all
+     - gate-level simulation, static timing with the SPEF and SDC
    * - abstract
      - ``pyr_chip.lef``
-   * - timing views, slow, typical and fast
-     - ``pyr_chip_slow.lib``, ``pyr_chip_typ.lib``, ``pyr_chip_fast.lib``
-   * - parasitics from the kit's nominal extraction rules
-     - ``pyr_chip.spef``
-   * - constraints of the three modes
-     - ``func.sdc``, ``shift.sdc``, ``bist.sdc`` with ``operation.sdc``
+     - ``views``, slow session
+     - all
+     - outline (4,505 x 4,250 um), pins and blockages for the package
+       and board flows
+   * - timing view
+     - ``pyr_chip_slow.lib``
+     - ``views``
+     - slow (1.08 V, 125 C), ``func``
+     - the chip's port timing at the next level
+   * - timing view
+     - ``pyr_chip_typ.lib``
+     - ``views``
+     - typical (1.20 V, 25 C), ``func``
+     - the same
+   * - timing view
+     - ``pyr_chip_fast.lib``
+     - ``views``
+     - fast (1.32 V, -40 C), ``func``
+     - the same
+   * - parasitics
+     - ``pyr_chip_slow.spef``
+     - ``views``
+     - slow, capacitance x 1.12
+     - static timing of the netlist
+   * - parasitics
+     - ``pyr_chip_typ.spef``
+     - ``views``
+     - typical, nominal
+     - the same
+   * - parasitics
+     - ``pyr_chip_fast.spef``
+     - ``views``
+     - fast, capacitance x 0.88
+     - the same
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``, ``bist.sdc``, and ``operation.sdc``
+       which ``func.sdc`` and ``bist.sdc`` source
+     - ``views``
+     - ``func``, ``shift``, ``bist``
+     - static timing of the netlist in each mode
 
-The timing views are written one corner to a session, from the
-operating constraints. They leave out exceptions with ``-through`` or
-``-to``, so they are tighter than the chip's own timing.
+The parasitics are extracted by OpenROAD from the signed-off DEF with the
+kit's rules (``IHP_rcx_patterns.rules``), as in sign-off. Those rules are
+nominal, so the slow and fast files carry the nominal ground and coupling
+capacitance scaled by 1.12 and 0.88, with the resistance unchanged. The
+44 port nets carry no wire, because each joins a bond pad to its pad cell
+by abutment, and have no parasitics. The mode constraints leave the clocks
+ideal, so a reader must propagate them once the netlist is loaded.
+
+Each timing view is written in a session of its own, with only that
+corner's libraries loaded, from the ``func`` constraints and the corner's
+own SPEF. Note the following limits of the timing views:
+
+* They leave out exceptions with ``-through`` or ``-to``, which here are
+  the bounds to ``irq`` and from ``spi_cs_n`` to the registers and the
+  clock-crossing bounds, so they are tighter than the chip's own timing.
+* They hold the ``func`` mode only. The ``shift`` and ``bist`` modes are
+  timed from the netlist, SPEF and SDC.
+* Their voltage map gives ``IOVDD`` the core voltage, not 3.3 V.
+
+``make views-open`` opens every view in ``build/flow/views`` once with the
+tool that will read it. OpenROAD reads each timing view beside the kit's
+Liberty and counts its cell, pins and arcs, and in separate sessions links
+the netlist with the kit's LEF and Liberty, reads each corner's SPEF, checks
+that only the port nets lack parasitics, and times each mode. KLayout
+opens the GDS (top cell, outline, cell count, seal ring and fill) and
+reads the abstract through its LEF reader (macro, size and pins). The
+target fails on a missing, unreadable or empty view.

@@ -1,5 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build build/flow
+set views $build/views
 set corner $::env(VIEW_CORNER)
 
 # LIBRARIES
@@ -13,28 +14,26 @@ foreach library [dict get $libraries $corner] {
 }
 set_thread_count 4
 
+# DESIGN
 read_db $build/final/pyr_chip.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The pad to bond pad nets are joined by abutment and carry no wire, which extraction would take for opens.
-# The kit's extraction rules are nominal, so the SPEF of every corner is the same.
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults
-file mkdir $build/views
-write_spef $build/views/pyr_chip_$corner.spef
-read_spef $build/views/pyr_chip_$corner.spef
+# The corner's own SPEF view, already scaled for the corner, so that the timing view and the SPEF agree.
+read_spef $views/pyr_chip_$corner.spef
+report_parasitic_annotation
 
 # TIMING VIEW
-write_timing_model -library_name pyr_chip_$corner $build/views/pyr_chip_$corner.lib
-if {$corner ne "slow"} {
-    file delete $build/views/pyr_chip_$corner.spef
-}
+write_timing_model -library_name pyr_chip_$corner $views/pyr_chip_$corner.lib
 
-# ABSTRACT AND CONSTRAINTS
+# ABSTRACT AND NETLIST
+# Written once, in the slow session. The netlist leaves out cells without logic: fillers, pad-ring fillers, corners
+# and bond pads.
 if {$corner eq "slow"} {
-    file rename -force $build/views/pyr_chip_$corner.spef $build/views/pyr_chip.spef
-    write_abstract_lef -bloat_occupied_layers $build/views/pyr_chip.lef
-    write_sdc $build/views/pyr_chip_func.sdc
+    write_abstract_lef -bloat_occupied_layers $views/pyr_chip.lef
+    write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+        sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000
+        sg13g2_Filler10000} $views/pyr_chip.v
 }
