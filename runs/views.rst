@@ -10,14 +10,13 @@ session on 4 threads.
 Cause and fix
 -------------
 
-The old target copied ``build/flow/final/pyr_chip.v`` and depended on the
-GDS rule. The final folder holds no netlist and no ``sealring.args``, so
-``make views`` would have rerun the finish stage, and ``make -n views``
-listed every stage from synthesis on. The views now read only the signed-off
-files (``pyr_chip.odb``, ``pyr_chip.def``, ``pyr_chip.gds``), named by
-their full path so that no layout rule matches them, and the committed
-constraints. The netlist is written from the database in the slow session,
-with the same cells left out as in the finish stage.
+The old target reached the routed files through the rules of the finish
+stage and the GDS, so ``make views`` could rerun layout stages, and ``make
+-n views`` listed every stage from synthesis on. The views now read only
+the signed-off files (``pyr_chip.odb``, ``pyr_chip.def``, ``pyr_chip.gds``),
+named by their full path so that no layout rule matches them, and the
+committed constraints. The netlist is written from the database in the
+slow session, with the same cells left out as in the finish stage.
 
 The old views held one SPEF, extracted with the kit's nominal rules, and
 all three timing views were written from it. We now write one SPEF for
