@@ -156,6 +156,11 @@ chain list and layout, and the simulation checks on copies of the RTL.
    * - reserved square, DEF
      - a Metal3 stripe added to the VDD net inside the square
      - fail: 1 shape, Metal3 30/0
+   * - reserved square, DEF
+     - a ``sg13g2_buf_1`` placed inside the square
+     - fail: 22 shapes of its LEF abstract on Metal1. The first version of
+       the check read the cells of a DEF empty and passed this input, so
+       the DEF is now read with every cell drawn from its LEF.
    * - reserved square, GDS
      - a Metal4 fill square, or a ``sg13g2_buf_1`` placed inside the square
      - fail: 1 shape (Metal4 50/22), or 10 Metal1 shapes of the cell

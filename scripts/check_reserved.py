@@ -21,12 +21,14 @@ def read_layout(arguments):
         layout.read(arguments.gds)
         return layout, arguments.gds
 
-    # The DEF is read with the cells' LEF abstracts, so pins and obstructions of any cell in the square count too.
+    # Every cell is drawn from its LEF abstract, so the pins and obstructions of any cell in the square count too.
+    # Without resolution mode 1 the cells come in empty.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = arguments.map
     config.lef_files = arguments.lef
     config.read_lef_with_def = False
+    config.macro_resolution_mode = 1
     config.produce_blockages = False
     layout.read(arguments.def_file, options)
     return layout, arguments.def_file
