@@ -4,3 +4,111 @@ include = "signoff/pyrite.common.toml"
 # signoff/pyrite_extra.toml runs them alone.
 [decks]
 extra_rules = false
+
+# FAULTS
+# The layout's own checks run in the copy on the built files as they are. Each make -o keeps a built input from being
+# made again there, which would rebuild the layout.
+
+# Scan shift: chain 3 of the routed netlist skips one flop
+[[fault]]
+name = "scan_link_skipped"
+build = "python3 tests/faults/skip_scan_link.py"
+command = "make -o build/flow/final/pyr_chip.v -o build/flow/reports/chains.txt scan-shift"
+says = "scan shift: FAIL chain 3:"
+needs = ["build/flow/final/pyr_chip.v"]
+
+# Scan capture: bank C0 enabled in test mode
+[[fault]]
+name = "bank_enabled_in_test"
+build = "python3 tests/faults/tie_bank_enable.py"
+command = "make -o build/flow/final/pyr_chip.v -o build/flow/reports/chains.txt scan-capture"
+says = "scan capture: FAIL chain 0"
+needs = ["build/flow/final/pyr_chip.v"]
+
+# Four-state reset on the RTL: u_core.stream_owner without its reset
+[[fault]]
+patch = "tests/faults/stream_owner_no_reset.patch"
+command = "make sim-checks"
+says = "reset: FAIL"
+
+# Four-state reset on the routed netlist: RESET_B of the stream_owner flop tied high
+[[fault]]
+name = "stream_owner_reset_tied"
+build = "python3 tests/faults/tie_stream_owner_reset.py"
+command = "make -o build/flow/final/pyr_chip.v sim-checks-netlist"
+says = "reset-netlist: FAIL"
+needs = ["build/flow/final/pyr_chip.v"]
+
+# Pixel latency: an extra register stage before the video output registers
+[[fault]]
+patch = "tests/faults/late_output_stage.patch"
+command = "make sim-checks"
+says = "latency: FAIL"
+
+# Sum-store rate: the accumulator stalls two cycles after every 32nd pixel
+[[fault]]
+patch = "tests/faults/accumulator_stall.patch"
+command = "make sim-checks"
+says = "sumstore: FAIL"
+
+# Floorplan: a chain list without chain 5
+[[fault]]
+name = "chain_list_short"
+build = "python3 tests/faults/drop_chain.py"
+command = "make -o build/flow/stitch.odb -o build/flow/final/pyr_chip.def -o build/flow/reports/chains.txt check-floorplan-final"
+says = "floorplan check: FAIL"
+needs = ["build/clock_report/stitch.def"]
+
+# Reserved square: a Metal3 stripe of VDD across it in the routed DEF
+[[fault]]
+name = "reserved_square_stripe"
+build = "python3 tests/faults/reserved_square_stripe.py"
+command = "make -o build/flow/final/pyr_chip.def -o build/flow/final/pyr_chip.gds check-reserved"
+says = "FAIL: 1 shapes on Metal1 to Metal5"
+
+# Clock report: the least bank lead raised to 1.00 ns
+[[fault]]
+patch = "tests/faults/clock_lead_bound.patch"
+command = "make -o build/flow/final/pyr_chip.def clock-report"
+says = "under 1.00 ns"
+
+# R1: SPI frames decoded without a rising spi_cs_n after reset
+[[fault]]
+patch = "tests/faults/spi_decode_unarmed.patch"
+fails = "bench:run/test=resets"
+
+# R2: BIST start taken in mid-frame
+[[fault]]
+patch = "tests/faults/bist_start_mid_frame.patch"
+fails = "bench:run/test=bist"
+
+# R3: full fit below the determinant threshold
+[[fault]]
+patch = "tests/faults/solver_no_det_threshold.patch"
+fails = "bench:run/test=learning"
+
+# R4: banks clocked with their registers, not ahead of them
+# The clock tree, route and finish are made again in the copy, which takes a few minutes.
+[[fault]]
+patch = "tests/faults/bank_clock_no_lead.patch"
+command = "make -o build/flow/stitch.odb clock-report"
+says = "under 0.60 ns"
+needs = ["build/flow/stitch.odb", "build/flow/cts.odb", "build/flow/route.odb", "build/flow/final/pyr_chip.v"]
+release = true
+
+# S2: SPI write holding registers cleared by spi_cs_n
+[[fault]]
+patch = "tests/faults/spi_hold_cleared_by_cs.patch"
+fails = "bench:run/test=review"
+
+# S3: host coefficient write leaves the band's sums and count
+[[fault]]
+patch = "tests/faults/host_write_keeps_sums.patch"
+fails = "bench:run/test=review"
+
+# S4: scan_en held low in the shift mode
+# The constrained check times every mode on the routed layout, in the copy and again without the fault.
+[[fault]]
+patch = "tests/faults/shift_scan_enable_held.patch"
+fails = "constrained:held"
+release = true
