@@ -79,3 +79,23 @@ ideal clocks.
      - 0
      - 0.971
      - :doc:`signoff`
+   * - whole sign-off of the closure layout (closure1)
+     - 4874675
+     - sign-off, three modes, three corners
+     - +1.288 (extracted)
+     - 0.000
+     - +0.072 (fast, extracted)
+     - 0
+     - 0
+     - 0.975
+     - :doc:`signoff`
+   * - recorded sign-off, clean checkout (rec1)
+     - 70ecea7
+     - GDS, sign-off with ``--record``, own checks
+     - +1.288 (extracted)
+     - 0.000
+     - +0.072 (fast, extracted)
+     - 0
+     - 0
+     - 0.975
+     - :doc:`signoff`

@@ -1,123 +1,248 @@
 Whole sign-off
 ==============
 
-The sign-off command ran in full, ``signoff run signoff/pyrite.toml``, on
-the routed layout of the second route and its GDS, in the ``func``,
-``shift`` and ``bist`` modes at the slow, typical and fast corners. Run
-full2 read the GDS of commit 6793034 and recorded ``runs/signoff.csv``
-(``--record``). Run full3 read the GDS of commit 9956972, whose only
-change is Metal2 fill over the pad-ring fillers. Run full4 read the same
-GDS with the pending rows of commit f5434eb.
+The sign-off command ran in full on the routed layout and its GDS with
+seal ring and fill, in the ``func``, ``shift`` and ``bist`` modes at the
+slow, typical and fast corners. Three runs decided the closure:
 
-.. list-table::
-   :header-rows: 1
+- closure1 read the layout built from the working tree of commit 4874675
+  with the bench of commit 93551f4. No fault was listed yet.
+- rec1 is the recorded run: a clean checkout of commit 70ecea7 with an
+  empty ``build/``, ``make signoff SIGNOFF_FLAGS=--record``, which built
+  the layout from the RTL, ran the whole sign-off with the faults, wrote
+  ``runs/signoff.csv`` (commit 741c959) and then ran the project's own
+  checks. A first call with ``--release --record`` on the same checkout
+  stopped before any check, since the command refuses to record in a
+  release run. The layout had been built by then, and the recorded call
+  rebuilt nothing but the GDS stream, which came out equal to the first
+  (``strmcmp``).
 
-   * - Check
-     - full2
-     - full3
-   * - lock, design, size, structure, bench, coverage, mutants, rtl, equiv
-     - pass
-     - pass
-   * - gatesim
-     - pass, but the pending row had to go (fail on the row)
-     - pass
-   * - slack, clocks, constrained, sdc, exceptions, corners, parasitics
-     - pass
-     - pass
-   * - electrical
-     - open: ``u_pad_spi_miso/pad`` 10.25 pF against 10 pF
-     - open: the same
-   * - placement, macros, grid, antenna, power, ir
-     - pass
-     - pass
-   * - routing
-     - pass, but the pending row had to go (fail on the row)
-     - pass
-   * - lvs
-     - pass
-     - pass
-   * - drc
-     - open: rule M2Fil.h, one 800 um window at (4105, 3850) um
-     - pass, but the pending row had to go (fail on the row)
-   * - goals (search time, BIST cycles, outline)
-     - pass
-     - pass
-   * - record
-     - figures written, the pending row had to go
-     - pass, 19 figures within 2% of full2
-   * - verdict
-     - SIGNOFF FAIL (rows left under passing checks)
-     - SIGNOFF FAIL (the drc row left under a passing check)
+Every build made the same layout: the routed DEF of closure1 and rec1 is
+the same file byte for byte.
 
-Figures of run full3, the same as those of run full2:
+Before and after
+----------------
+
+Run full4 is the last run of the first full pass, on the layout of commit
+6793034 refilled at commit 9956972.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - full4
+     - rec1
+   * - verdict
+     - SIGNOFF OPEN (electrical)
+     - SIGNOFF PASS
+   * - ``u_pad_spi_miso/pad`` load
+     - 10.25 pF, over the 10 pF range of its tables
+     - 9.25 pF (9 pF board load and the pad's 0.25 pF)
    * - worst setup slack, all modes and corners
-     - +1.559 ns (``func`` and ``bist``, slow corner)
+     - +1.559 ns
+     - +1.288 ns (``func`` and ``bist``, slow corner)
    * - worst hold slack
-     - +0.025 ns (fast corner)
+     - +0.025 ns
+     - +0.072 ns (``func`` and ``bist``, fast corner)
    * - setup slack in ``shift``, slow corner
      - +2.654 ns
+     - +2.999 ns
    * - power on the sustained workload
-     - 49.9 mW (clock 9.1 mW, banks 8.6 mW, pads 9.7 mW)
+     - 49.9 mW
+     - 49.9 mW (clock 9.2 mW, banks 8.6 mW, pads 9.7 mW)
    * - static IR drop
-     - 0.35% (4.2 mV) on ``VDD`` and ``VSS``
+     - 0.35%
+     - 0.35% (4.2 mV)
    * - line and branch coverage
      - 94.1% and 91.6%
-   * - mutants caught
-     - 86.7% of 30, 95% of 20 in control logic
+     - 94.1% and 91.6%
+   * - mutants caught, all modules and control logic
+     - 86.7% and 95%
+     - 86.7% and 100%
    * - cells placed, synthesized
      - 59,870, 44,916
-   * - wire length, vias
-     - 4.34 m, 461,639
-   * - router markers, antenna violations
-     - 0, 0
+     - 60,075, 44,916
+   * - wire length
+     - 4.34 m
+     - 4.33 m
+   * - DRC markers, main rules and density
+     - 0
+     - 0
+   * - LVS items
+     - 24 of 24
+     - 24 of 24
+   * - faults planted and caught
+     - none listed
+     - 14 of 14 (the 2 release faults run only with ``--release``)
 
-The kit's density deck, run by the drc check, measured these global
-densities on the GDS of run full2: Activ 38.63%, GatPoly 16.78%,
-Metal1 40.94%, Metal2 42.15%, Metal3 52.82%, Metal4 54.48%, Metal5 50.29%,
-TopMetal1 31.35% and TopMetal2 28.09%. The 1,147 Pad.fR markers where a
-bond pad meets its I/O cell are noted by the command and not counted.
+The setup slack moved with the new routing of the whole layout, which the
+changed ``spi_miso`` load set off, and run rec1 renewed it in
+``runs/signoff.csv``. The kit's density deck, run by the drc check,
+measured these global densities: Activ 38.66%, GatPoly 16.78%, Metal1
+40.96%, Metal2 48.65%, Metal3 53.03%, Metal4 54.37%, Metal5 50.32%,
+TopMetal1 31.35% and TopMetal2 28.10%. The command notes, and does not
+count, the 1,147 Pad.fR markers where a bond pad meets its I/O cell.
 
-Lines from the reports of runs full2 and full3::
+The drc check of these runs ran the kit's main rules and its density
+rules. It did not run the kit's extra rules (``[decks] extra_rules =
+false``): they are run once, alone, below.
 
-    PASS  slack        60 of 60 items passed, 293 s
-    OPEN  electrical   19 of 28 items passed, 281 s
-            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04)
-    PASS  lvs          24 of 24 items passed, 3300 s
-    OPEN  drc          3 of 4 items passed, 3624 s
-            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (4105.00, 3850.00) in pyr_chip
-    SIGNOFF FAIL pyrite (not signed off): 25 passed; failed: gatesim, routing, record; open: drc, electrical; not applicable: frozen, rebuilt, levels, faults
+Closing lines
+-------------
 
-    full3:
-    FAIL  drc          3 of 4 items passed, 3286 s
-            fail pending/*: nothing fails under the pending row pyrite:drc:*: remove the row
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF FAIL pyrite (not signed off): 28 passed; failed: drc; open: electrical; not applicable: frozen, rebuilt, levels, faults
+Run closure1::
 
-The three failures of run full2 were rows of ``signoff/pending`` under
-checks that now pass (the bench's fix for gate-level runs, the single
-Metal5 port pins and the first record), so the rows were removed. The
-Metal2 window holds the reserved square, which carries no Metal1 to
-Metal5, and the pad ring corner, whose fillers draw no Metal2; with fill
-over those fillers the window holds 41.0% of Metal2, and run full3 found no
-marker. Its drc row was then removed as well, which leaves only the
-electrical item open.
+    PASS  drc          3 of 3 items passed, 3404 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 1.2884, recorded as 1.5591 (within 0.229)
+    SIGNOFF FAIL pyrite (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-Run full4, with those rows removed, ended::
+Its only failure was the recorded setup slack of the first full pass,
+which run rec1 renewed.
 
-    OPEN  electrical   19 of 28 items passed, 298 s
-    SIGNOFF OPEN pyrite (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+Run rec1, then the own checks that ``make signoff`` runs after it::
 
-What stays open is in ``signoff/pending``:
+    PASS  electrical   28 of 28 items passed, 252 s
+    PASS  slack        60 of 60 items passed, 262 s
+    PASS  lvs          24 of 24 items passed, 3071 s
+    PASS  drc          3 of 3 items passed, 3326 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 214 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pyrite: 30 passed; not applicable: frozen, rebuilt, levels, record
+    scan shift: PASS
+    scan capture: PASS
+    latency: PASS 57600 pixels, 9 to 9 core cycles from FIFO read to output register (limit 12)
+    floorplan check: PASS
+    PASS: no shape on Metal1 to Metal5 inside the reserved square
+    clock report: PASS slow corner
+    clock report: PASS fast corner
 
-- ``u_pad_spi_miso/pad`` drives 10.25 pF against 10 pF. The limits give
-  ``spi_miso`` the 10 pF board load that the requirements state for the
-  video outputs, and every three-state pad of the kit is characterized up
-  to 10 pF and adds 0.25 pF of its own.
-- The locked planned size of 62,000 cells is twice the requirements'
-  estimate of about 31,000.
+The whole sign-off took 61 minutes.
+
+Extra rules
+-----------
+
+The kit's extra rules ran once, alone, on the GDS of the closure layout
+(the same layout as rec1 by ``strmcmp``), with ``signoff run
+signoff/pyrite_extra.toml --only drc`` in a checkout of commit 926402c.
+That configuration differs from the working one only in ``[decks]
+extra_rules = true``. The drc check ran 863 rules against 591 without
+them, in six parallel parts, and found no marker::
+
+    PASS  drc          3 of 3 items passed, 7383 s
+            note: not counted: 1147 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    SIGNOFF PARTIAL pyrite-extra (not signed off): 1 passed; not run: lock, design, ...
+
+An earlier run of the extra rules on the GDS of run full4 was stopped
+once the closure layout had replaced it, so the command never judged it.
+Each of its six parts had finished and written no marker. The extra rules are not part of a whole
+run, so a later change to the layout is judged without them until this
+run is repeated.
+
+Faults
+------
+
+Each entry under ``# FAULTS`` in ``signoff/pyrite.toml`` plants a bad
+input in a copy of the project and its build, and the faults check
+requires the named check or own check to fail there. The own checks each
+get the input they were first seen to fail on (``runs/own_checks.rst``),
+and the serious review findings the removal of their fix
+(Pyrite-NUC design review):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Planted
+     - Caught by
+   * - R1
+     - a frame decoded without the arm flag
+     - the bench, ``resets``
+   * - R2
+     - a BIST start taken without waiting for the frame to end
+     - the bench, ``bist``
+   * - R3
+     - the full fit below the determinant threshold
+     - the bench, ``learning``
+   * - R4
+     - the banks clocked with their registers (release only, the clock
+       tree, route and finish are made again)
+     - the clock report: every bank leads by under 0.06 ns
+   * - S2
+     - the SPI holding registers cleared by ``spi_cs_n``
+     - the bench, ``review``
+   * - S3
+     - a host coefficient write that keeps the band's sums
+     - the bench, ``review``
+   * - S4
+     - ``scan_en`` held low in the ``shift`` mode (release only)
+     - the constrained check
+
+No fault stands for R5 and S1. Without the next pass's prefetch (R5) the
+search only takes longer, which the bench records as a figure and the
+search-time goal bounds, and a fault can't name a goal. The gain
+normalization (S1) runs after band 9, which the chip testbench never
+reaches; its unit bench and the model tests have no make target.
+
+Weaknesses seen while the faults were written:
+
+- With the bank lead removed (R4), hold repair added 2,268 hold cells in
+  place of 986 and the timing still passed, so only the clock report
+  catches it.
+- ``scan_en`` held high in the ``shift`` mode, the review's own failing
+  case for S4, passes the constrained, crossings and exceptions checks.
+  Only the held-low variant is caught.
+- The fault on the clock report's lead bound shows that the report is
+  read and judged. The layout fault (R4) runs only in a release.
+
+Findings of the first full pass
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Cause
+     - Fix or answer
+   * - The reserved square was not measured.
+     - The floorplan check looked only for the square's blockages and for
+       instances in it.
+     - ``make check-reserved`` counts every shape on Metal1 to Metal5, vias
+       included, in the routed DEF (wires, special wires, rails, vias,
+       pins and each cell's LEF abstract) and in the final GDS (fill
+       too). It failed on a stripe, a fill square and a cell planted in
+       the square (``runs/own_checks.rst``). On the layout of run full4
+       it found nothing: the power grid had already stopped the Metal1
+       rails 0.22 um short of the square's obstructions. The rows still
+       ran under the square, 106 of them, so the flow now ends them at its
+       west edge (commit cab9ace), and the new layout passes on both files.
+   * - The clock report's skew bound of 0.6 ns was derived nowhere.
+     - The bound had been set above the measured skew.
+     - Each clock's bound is derived in the specification (Sizes and
+       margins, Clock skew) from the setup margin at the slow corner and
+       the hold that repair may add at the fast corner: 1.10 ns for
+       ``clk``. The report holds each clock and gated branch to it, and
+       now also holds every register within 300 um of a bank to a lead of
+       at least 0.6 ns, where it judged only their mean before. The
+       free-running ``clk`` branch measures 0.440 ns and passes, so the
+       tree was left as built. The hold term binds, and the derived bound
+       lies above the earlier 0.6 ns guard.
+   * - One mutant survivor, the frame-buffer stream flush held at 0, was
+       not looked at.
+     - No run aborted a search while the stream FIFOs held words.
+     - The ``rejects`` run now cuts a search with a coefficient write and
+       checks the searches that follow. The mutant fails it, and control
+       mutants are caught 20 of 20 (``runs/mutants.rst``).
+   * - The DRC result was given as 0 markers without saying that the
+       kit's extra rules were off.
+     - The working configuration leaves them out for run time.
+     - Every place that gives the DRC result now says which rules ran, and
+       the extra rules ran once on the closed GDS from
+       ``signoff/pyrite_extra.toml``.
+   * - Project files called the customer's document "the requirements".
+     - Wording.
+     - They speak of the specification and cite documents by title and
+       section.
