@@ -99,3 +99,13 @@ ideal clocks.
      - 0
      - 0.975
      - :doc:`signoff`
+   * - release sign-off, clean checkout (rel2)
+     - 741c959
+     - GDS, sign-off with ``--release``, own checks, views
+     - +1.288 (extracted)
+     - 0.000
+     - +0.072 (fast, extracted)
+     - 0
+     - 0
+     - 0.975
+     - :doc:`signoff`

@@ -16,9 +16,13 @@ slow, typical and fast corners. Three runs decided the closure:
   release run. The layout had been built by then, and the recorded call
   rebuilt nothing but the GDS stream, which came out equal to the first
   (``strmcmp``).
+- rel2 is the release run: a clean checkout of commit 741c959, which adds
+  the record of rec1, with an empty ``build/``, ``make signoff
+  SIGNOFF_FLAGS=--release`` and then ``make views views-open``. It ran the
+  two release faults as well, and compared its figures with the record.
 
-Every build made the same layout: the routed DEF of closure1 and rec1 is
-the same file byte for byte.
+Every build made the same layout: the routed DEF of closure1, rec1 and
+rel2 is the same file byte for byte.
 
 Before and after
 ----------------
@@ -73,7 +77,7 @@ Run full4 is the last run of the first full pass, on the layout of commit
      - 24 of 24
    * - faults planted and caught
      - none listed
-     - 14 of 14 (the 2 release faults run only with ``--release``)
+     - 14 of 14 (rec1), 16 of 16 with the release faults (rel2)
 
 The setup slack moved with the new routing of the whole layout, which the
 changed ``spi_miso`` load set off, and run rec1 renewed it in
@@ -121,6 +125,29 @@ Run rec1, then the own checks that ``make signoff`` runs after it::
     clock report: PASS fast corner
 
 The whole sign-off took 61 minutes.
+
+Run rel2, then the own checks and the views::
+
+    PASS  lvs          24 of 24 items passed, 2866 s
+    PASS  drc          3 of 3 items passed, 3077 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 646 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pyrite: 31 passed; not applicable: frozen, rebuilt, levels
+    scan shift: PASS
+    scan capture: PASS
+    floorplan check: PASS
+    PASS: no shape on Metal1 to Metal5 inside the reserved square
+    clock report: PASS slow corner
+    clock report: PASS fast corner
+    make signoff exit 0
+    open views: design slow mode func instances 60167 ports 44 clocks 5 unannotated_port_nets 44 setup 1.288 ns hold 0.261 ns
+    open views: gds pyr_chip.gds top pyr_chip box (0, 0) to (4505, 4250) um, 4505 x 4250 um, cells 284, fill cells 13, seal ring present
+    make views exit 0
+
+``make signoff`` took 73 minutes from the empty ``build/``, and ``make
+views views-open`` 4 minutes. The figures of rel2 equal those of rec1.
 
 Extra rules
 -----------
