@@ -269,7 +269,8 @@ Findings of the first full pass
      - Every place that gives the DRC result now says which rules ran, and
        the extra rules ran once on the closed GDS from
        ``signoff/pyrite_extra.toml``.
-   * - Project files called the customer's document "the requirements".
+   * - Project files gave the customer's document a name of their own
+       instead of calling it the specification.
      - Wording.
      - They speak of the specification and cite documents by title and
        section.
