@@ -17,14 +17,14 @@ EQUIV_DIR = $(BUILD)/equiv
 EQUIV_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 
-$(EQUIV_DIR)/pass: $(BUILD)/place.v $(BUILD)/synth/pyr_chip.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.py \
+$(EQUIV_DIR)/pass: $(FULL)/place.v $(BUILD)/synth/pyr_chip.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.py \
 		tools/pad_models.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/stages
 	gatesyn ref --top pyr_chip $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
 		--findings $(EQUIV_DIR)/in/findings.txt tools/pad_models.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| (tail -20 $(EQUIV_DIR)/ref.log; false)
-	python3 tools/equiv_netlist.py $(BUILD)/place.v $(EQUIV_DIR)/in/net.v
+	python3 tools/equiv_netlist.py $(FULL)/place.v $(EQUIV_DIR)/in/net.v
 	cp tools/pad_models.v $(EQUIV_DIR)/in/pad_models.v
 	cp $(BUILD)/synth/stages/* $(EQUIV_DIR)/in/stages/
 	for stage in $(EQUIV_DIR)/in/stages/*.v; do \
