@@ -42,6 +42,15 @@ Coordinates are the centres of the bond pads.
 
 .. include:: bond_map.rst
 
+Silicon revision
+----------------
+
+The host tells the releases apart by ``ID[7:5]``, which reads 0 on release
+1.0 and 1 on release 1.1. ``ID`` is read with the frame ``0x80000000``,
+and with the chip's 8 lanes it returns 0x5008 on release 1.0 and 0x5028 on
+release 1.1. The pads, the register map and the function are otherwise the
+same in both.
+
 Scan test
 ---------
 

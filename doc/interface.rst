@@ -237,8 +237,8 @@ act on a write of 1 and read as given.
    * - 0x00
      - ``ID``
      - RO
-     - [15:8] 0x50, [4:0] ``CORR_LANES``
-     - 0x50xx
+     - [15:8] 0x50, [7:5] silicon revision, [4:0] ``CORR_LANES``
+     - 0x5020 + ``CORR_LANES`` (revision 1)
    * - 0x01
      - ``CTRL``
      - RW, W1

@@ -457,6 +457,43 @@ rows. The six banks of a group run in parallel, so one group takes
 set-up and the idle cycles around each change of ``A_BIST_EN``, against the
 limit of 45,000.
 
+Silicon revision
+----------------
+
+``ID[7:5]`` reads the silicon revision, 0 in release 1.0 and 1 in release
+1.1. The field is not stored in a register. Each bit is driven by a tie
+cell of its own in ``pyr_chip``, and a cell of the other polarity is placed
+beside it with its output unloaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Driven by (revision 1)
+     - Unloaded cell beside it
+   * - ``ID[5]``, ``revision[0]``
+     - ``u_rev0_hi`` (``sg13g2_tiehi``)
+     - ``u_rev0_lo`` (``sg13g2_tielo``)
+   * - ``ID[6]``, ``revision[1]``
+     - ``u_rev1_lo`` (``sg13g2_tielo``)
+     - ``u_rev1_hi`` (``sg13g2_tiehi``)
+   * - ``ID[7]``, ``revision[2]``
+     - ``u_rev2_lo`` (``sg13g2_tielo``)
+     - ``u_rev2_hi`` (``sg13g2_tiehi``)
+
+The six cells carry a keep attribute, so synthesis neither removes the
+unloaded ones nor merges cells of equal value. The bits pass through
+``pyr_core`` to the read multiplexer of ``pyr_regs``.
+
+A later revision is set by a change of metal alone. For every bit that
+changes, the bit's net is moved from its driving cell to the cell beside
+it, and the cell it leaves stays in place, unloaded. For revision 2, for
+example, ``ID[5]`` moves from ``u_rev0_hi`` to ``u_rev0_lo`` and ``ID[6]``
+from ``u_rev1_lo`` to ``u_rev1_hi``, while ``ID[7]`` stays on
+``u_rev2_lo``. The connections in ``pyr_chip`` must change with the metal,
+so that the changed netlist stays equivalent to the RTL, and so must the
+revision that the chip testbench expects.
+
 Floorplan
 ---------
 

@@ -20,7 +20,8 @@ module pyr_core #(
     input  logic        test_mode,
     input  logic        scan_en,
     output logic        irq,
-    input  logic        freeze
+    input  logic        freeze,
+    input  logic [2:0]  revision        // silicon revision, from tie cells at the top
 );
 
     // RESETS
@@ -626,7 +627,8 @@ module pyr_core #(
         .bist_first       (bist_first),
         .bist_first_valid (bist_first_valid),
         .bist_map         (bist_map),
-        .irq              (irq)
+        .irq              (irq),
+        .revision         (revision)
     );
 
     // SEQUENCER

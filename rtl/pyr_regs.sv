@@ -56,7 +56,8 @@ module pyr_regs #(
     input  logic [3:0]  bist_first,
     input  logic        bist_first_valid,
     input  logic [11:0] bist_map,
-    output logic        irq
+    output logic        irq,
+    input  logic [2:0]  revision        // silicon revision, read as ID[7:5]
 );
 
     // ADDRESSES
@@ -295,7 +296,7 @@ module pyr_regs #(
 
     always_comb begin
         case (rd_addr)
-            ADDR_ID:          read_value = {8'h50, 3'b000, LANES};
+            ADDR_ID:          read_value = {8'h50, revision, LANES};
             ADDR_CTRL:        read_value = {6'd0, bist_request_q | bist_busy, 6'd0, norm_en_q, freeze_q, learn_en_q};
             ADDR_STATUS:      read_value = {11'd0, status_q};
             ADDR_IRQ_EN:      read_value = {11'd0, irq_en_q};

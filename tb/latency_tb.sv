@@ -53,6 +53,8 @@ module latency_tb;
     localparam bit [6:0] REG_STATE = 7'h04;
     localparam bit [6:0] REG_FRAMES = 7'h0E;
 
+    localparam logic [2:0] REVISION = 3'd1;
+
     localparam logic [15:0] CTRL_LEARN = 16'h0001;
     localparam logic [15:0] CTRL_NORM = 16'h0004;
     localparam logic [15:0] ERROR_BITS = 16'h0018;  // fifo_overflow, frame_error
@@ -243,8 +245,8 @@ module latency_tb;
         rst_n = 1'b1;
         #(RESET_TO_SPI);
         reg_read(REG_ID, value);
-        if (value[15:8] !== 8'h50) begin
-            fail($sformatf("ID reads 0x%04h", value));
+        if (value[15:5] !== {8'h50, REVISION}) begin
+            fail($sformatf("ID reads 0x%04h, expected 0x50 and silicon revision %0d", value, REVISION));
         end
         for (int attempt = 0; attempt < 100; attempt++) begin
             reg_read(REG_STATE, value);

@@ -72,6 +72,9 @@ module pyr_tb;
     localparam bit [6:0] REG_BIST_STATUS = 7'h18;
     localparam bit [6:0] REG_BIST_MAP = 7'h19;
 
+    localparam logic [7:0] ID_CODE = 8'h50;
+    localparam logic [2:0] REVISION = 3'd1;
+
     localparam logic [15:0] CTRL_LEARN = 16'h0001;
     localparam logic [15:0] CTRL_FREEZE = 16'h0002;
     localparam logic [15:0] CTRL_NORM = 16'h0004;
@@ -747,8 +750,11 @@ module pyr_tb;
         // first SPI frame at the least time after the reset
         #(RESET_TO_SPI);
         reg_read(REG_ID, id);
-        if (id[15:8] !== 8'h50 || id[7:5] !== 3'b000 || id[4:0] < 8 || id[4:0] > 24) begin
+        if (id[15:8] !== ID_CODE || id[4:0] < 8 || id[4:0] > 24) begin
             fail($sformatf("ID reads 0x%04h right after reset", id));
+        end
+        if (id[7:5] !== REVISION) begin
+            fail($sformatf("ID reads silicon revision %0d (0x%04h), expected %0d", id[7:5], id, REVISION));
         end
         wait_ready("start");
     endtask
@@ -936,6 +942,7 @@ module pyr_tb;
         start_chip();
         reg_read(REG_ID, id);
         $display("FIGURE lanes %0d", id[4:0]);
+        $display("FIGURE revision %0d", id[7:5]);
         soft_reset_with_nframes(2);
         band_frames = 2;
         reg_write(REG_IRQ_EN, CYCLE_DECIDED | BAND_SOLVED);
@@ -1040,7 +1047,7 @@ module pyr_tb;
         reg_expect(REG_FRAMES, 16'h0000, "read-only FRAMES");
         reg_expect(REG_BIST_MAP, 16'h0000, "read-only BIST_MAP");
         reg_read(REG_ID, gain);
-        if (gain[15:8] !== 8'h50) begin
+        if (gain[15:5] !== {ID_CODE, REVISION}) begin
             fail($sformatf("ID reads 0x%04h after a write", gain));
         end
         reg_write(REG_CTRL, CTRL_FREEZE | CTRL_NORM);
