@@ -1,4 +1,5 @@
 BUILD := build/flow
+FULL := build/full
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -8,6 +9,9 @@ space := $(empty) $(empty)
 comma := ,
 
 include tools/tools.mk
+
+# A recipe that fails part way leaves no target behind that later calls would take as made.
+.DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place ci-flow early check-floorplan equiv model-test ci clean FORCE
 
@@ -22,15 +26,15 @@ endef
 
 $(BUILD)/synth.sum: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD)/floorplan.sum: $(BUILD)/synth/pyr_chip.v flow/kit.tcl flow/floorplan.tcl flow/pads.tsv FORCE
+$(FULL)/floorplan.sum: $(BUILD)/synth/pyr_chip.v flow/kit.tcl flow/floorplan.tcl flow/pads.tsv FORCE
 	$(stamp)
-$(BUILD)/macros.sum: $(BUILD)/floorplan.odb flow/kit.tcl flow/macros.tcl FORCE
+$(FULL)/macros.sum: $(FULL)/floorplan.odb flow/kit.tcl flow/macros.tcl FORCE
 	$(stamp)
-$(BUILD)/scan.sum: $(BUILD)/macros.odb flow/kit.tcl flow/scan_swap.tcl FORCE
+$(FULL)/scan.sum: $(FULL)/macros.odb flow/kit.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
-$(BUILD)/pdn.sum: $(BUILD)/scan.odb flow/kit.tcl flow/pdn.tcl FORCE
+$(FULL)/pdn.sum: $(FULL)/scan.odb flow/kit.tcl flow/pdn.tcl FORCE
 	$(stamp)
-$(BUILD)/place.sum: $(BUILD)/pdn.odb flow/kit.tcl flow/place.tcl $(SDC_FILES) FORCE
+$(FULL)/place.sum: $(FULL)/pdn.odb flow/kit.tcl flow/place.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -52,40 +56,40 @@ unit-cells: $(BUILD)/synth_units/pyr_chip_units.v
 	python3 scripts/unit_cells.py $<
 
 # LAYOUT STAGES
-$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
-$(BUILD)/macros.odb: $(BUILD)/macros.sum
-$(BUILD)/scan.odb: $(BUILD)/scan.sum
-$(BUILD)/pdn.odb: $(BUILD)/pdn.sum
-$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.sum
+$(FULL)/floorplan.odb: $(FULL)/floorplan.sum
+$(FULL)/macros.odb: $(FULL)/macros.sum
+$(FULL)/scan.odb: $(FULL)/scan.sum
+$(FULL)/pdn.odb: $(FULL)/pdn.sum
+$(FULL)/place.odb $(FULL)/place.def $(FULL)/place.v &: $(FULL)/place.sum
 	$(call layout,place)
 
-$(BUILD)/floorplan.odb:
+$(FULL)/floorplan.odb:
 	$(call layout,floorplan)
-$(BUILD)/macros.odb:
+$(FULL)/macros.odb:
 	$(call layout,macros)
-$(BUILD)/scan.odb:
+$(FULL)/scan.odb:
 	$(call layout,scan_swap)
-$(BUILD)/pdn.odb:
+$(FULL)/pdn.odb:
 	$(call layout,pdn)
 
 define layout
-	@mkdir -p $(BUILD)/logs
-	$(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -30 $(BUILD)/logs/$(1).log; false)
+	@mkdir -p $(FULL)/logs
+	FLOW_BUILD=$(FULL) $(LAYOUT) flow/$(1).tcl > $(FULL)/logs/$(1).log 2>&1 || (tail -30 $(FULL)/logs/$(1).log; false)
 endef
 
 # TARGETS
 synth: $(BUILD)/synth/pyr_chip.v
-floorplan: $(BUILD)/pdn.odb
-place: $(BUILD)/place.odb
-	cat $(BUILD)/reports/place.rpt
+floorplan: $(FULL)/pdn.odb
+place: $(FULL)/place.odb
+	cat $(FULL)/reports/place.rpt
 
 ci-flow: place
 
-early: $(BUILD)/place.def
-	signoff run signoff/pyrite.toml --early $(BUILD)/place.def --out build/signoff/pyrite.early
+early: $(FULL)/place.def
+	signoff run signoff/pyrite.toml --early $(FULL)/place.def --out build/signoff/pyrite.early
 
-check-floorplan: $(BUILD)/place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/place.def
+check-floorplan: $(FULL)/place.def
+	python3 scripts/check_floorplan.py --def $(FULL)/place.def
 
 equiv: $(EQUIV_DIR)/pass
 
@@ -104,24 +108,24 @@ clean:
 	rm -rf $(BUILD)
 
 # BACK END
-.PHONY: stitch cts route finish gds layout-image
+.PHONY: stitch cts route finish full-gds gds layout-image rel10 eco
 
-$(BUILD)/stitch.sum: $(BUILD)/place.odb flow/kit.tcl flow/stitch.tcl $(SDC_FILES) FORCE
+$(FULL)/stitch.sum: $(FULL)/place.odb flow/kit.tcl flow/stitch.tcl $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD)/cts.sum: $(BUILD)/stitch.odb flow/corners.tcl flow/cts.tcl $(SDC_FILES) FORCE
+$(FULL)/cts.sum: $(FULL)/stitch.odb flow/corners.tcl flow/cts.tcl $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD)/route.sum: $(BUILD)/cts.odb flow/corners.tcl flow/route.tcl $(SDC_FILES) FORCE
+$(FULL)/route.sum: $(FULL)/cts.odb flow/corners.tcl flow/route.tcl $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD)/finish.sum: $(BUILD)/route.odb flow/corners.tcl flow/finish.tcl FORCE
+$(FULL)/finish.sum: $(FULL)/route.odb flow/corners.tcl flow/finish.tcl FORCE
 	$(stamp)
 
-$(BUILD)/stitch.odb $(BUILD)/reports/chains.txt &: $(BUILD)/stitch.sum
+$(FULL)/stitch.odb $(FULL)/reports/chains.txt &: $(FULL)/stitch.sum
 	$(call layout,stitch)
-$(BUILD)/cts.odb: $(BUILD)/cts.sum
+$(FULL)/cts.odb: $(FULL)/cts.sum
 	$(call layout,cts)
-$(BUILD)/route.odb: $(BUILD)/route.sum
+$(FULL)/route.odb: $(FULL)/route.sum
 	$(call layout,route)
-$(BUILD)/final/pyr_chip.def $(BUILD)/final/pyr_chip.v $(BUILD)/final/fill.args $(BUILD)/final/sealring.args &: $(BUILD)/finish.sum
+$(FULL)/final/pyr_chip.def $(FULL)/final/pyr_chip.v $(FULL)/final/fill.args $(FULL)/final/sealring.args &: $(FULL)/finish.sum
 	$(call layout,finish)
 
 # GDS
@@ -133,31 +137,89 @@ GDS_LEF = $(addprefix $(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2
 GDS_CELLS = $(addprefix $(PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
             RM_IHPSG13_1P_2048x64_c2_bm_bist.gds)
 
-$(BUILD)/final/pyr_chip.gds: $(BUILD)/final/pyr_chip.def $(BUILD)/final/fill.args $(BUILD)/final/sealring.args \
+%/final/pyr_chip.gds: %/final/pyr_chip.def %/final/fill.args %/final/sealring.args \
 		scripts/stream_gds.py scripts/fill.py
+	@mkdir -p $*/logs
 	$(PYTHON_EXE) scripts/stream_gds.py --def $< $(addprefix --lef ,$(GDS_LEF)) $(addprefix --gds ,$(GDS_CELLS)) \
 		--map $(PLATFORM)/sg13g2.map --allow-empty RM_IHPSG13_1P_BITKIT_16x2_ --top pyr_chip \
-		--out $(BUILD)/final/streamed.gds > $(BUILD)/logs/gds.log 2>&1 || (tail $(BUILD)/logs/gds.log; false)
+		--out $*/final/streamed.gds > $*/logs/gds.log 2>&1 || (tail $*/logs/gds.log; false)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-		$$(cat $(BUILD)/final/sealring.args) -rd input=$(BUILD)/final/streamed.gds \
-		-rd output=$(BUILD)/final/sealed.gds >> $(BUILD)/logs/gds.log 2>&1 || (tail $(BUILD)/logs/gds.log; false)
-	$(PYTHON_EXE) scripts/fill.py --gds $(BUILD)/final/sealed.gds --top pyr_chip $$(cat $(BUILD)/final/fill.args) \
-		--macro RM_IHPSG13_1P_2048x64_c2_bm_bist --out $@ >> $(BUILD)/logs/gds.log 2>&1 || (tail $(BUILD)/logs/gds.log; false)
-	rm $(BUILD)/final/streamed.gds $(BUILD)/final/sealed.gds
+		$$(cat $*/final/sealring.args) -rd input=$*/final/streamed.gds \
+		-rd output=$*/final/sealed.gds >> $*/logs/gds.log 2>&1 || (tail $*/logs/gds.log; false)
+	$(PYTHON_EXE) scripts/fill.py --gds $*/final/sealed.gds --top pyr_chip $$(cat $*/final/fill.args) \
+		--macro RM_IHPSG13_1P_2048x64_c2_bm_bist --out $@ >> $*/logs/gds.log 2>&1 || (tail $*/logs/gds.log; false)
+	rm $*/final/streamed.gds $*/final/sealed.gds
 
 $(BUILD)/reports/layout.png: $(BUILD)/final/pyr_chip.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 || (tail $(BUILD)/logs/image.log; false)
 
-stitch: $(BUILD)/stitch.odb
-	awk -F'\t' 'NR > 1 {count[$$1 " " $$3]++} END {for (key in count) print key, count[key]}' $(BUILD)/reports/chains.txt | sort
-cts: $(BUILD)/cts.odb
-	cat $(BUILD)/reports/cts.rpt
-route: $(BUILD)/route.odb
-	cat $(BUILD)/reports/route.rpt
-finish: $(BUILD)/final/pyr_chip.def
-	cat $(BUILD)/reports/finish.rpt
+stitch: $(FULL)/stitch.odb
+	awk -F'\t' 'NR > 1 {count[$$1 " " $$3]++} END {for (key in count) print key, count[key]}' $(FULL)/reports/chains.txt | sort
+cts: $(FULL)/cts.odb
+	cat $(FULL)/reports/cts.rpt
+route: $(FULL)/route.odb
+	cat $(FULL)/reports/route.rpt
+finish: $(FULL)/final/pyr_chip.def
+	cat $(FULL)/reports/finish.rpt
+full-gds: $(FULL)/final/pyr_chip.gds
 gds: $(BUILD)/final/pyr_chip.gds
 layout-image: $(BUILD)/reports/layout.png
+
+# RELEASE 1.0
+# Release 1.1 is an ECO on the routed layout of release 1.0, which is made again from its own commit in a folder of
+# its own and must come out byte for byte as recorded (runs/eco.rst). A checkout without that commit in its history
+# can't build release 1.1.
+REL10_COMMIT := 741c959
+REL10_DEF_SHA256 := 27a08dd12b8acccc2485bb794ac0c5cdcaf71faa24a31504f1094272ce163136
+REL10 := build/rel10
+REL10_FLOW := $(REL10)/tree/build/flow
+
+$(REL10)/release.sum: FORCE
+	@mkdir -p $(REL10)
+	@echo "$(REL10_COMMIT) $(REL10_DEF_SHA256)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The make flags of this call, such as -o for a fault's built inputs, are kept from the rebuild.
+$(REL10_FLOW)/final/pyr_chip.def $(REL10_FLOW)/final/pyr_chip.odb $(REL10_FLOW)/final/pyr_chip.v \
+		$(REL10_FLOW)/stitch.odb $(REL10_FLOW)/reports/chains.txt &: $(REL10)/release.sum
+	rm -rf $(REL10)/tree
+	mkdir -p $(REL10)/tree
+	git archive $(REL10_COMMIT) | tar -x -C $(REL10)/tree
+	MAKEFLAGS= $(MAKE) -C $(REL10)/tree finish > $(REL10)/build.log 2>&1 || (tail -30 $(REL10)/build.log; false)
+	echo "$(REL10_DEF_SHA256)  $(REL10_FLOW)/final/pyr_chip.def" | sha256sum --check --strict \
+		|| (echo "release 1.0: FAIL the rebuilt DEF differs from the recorded one"; false)
+
+rel10: $(REL10_FLOW)/final/pyr_chip.def
+
+# ECO
+# The new RTL's synthesis gives the changed registers' cones, and the spare plan the islands. The layout script
+# writes the signed-off files from the release 1.0 layout.
+ECO = $(BUILD)/eco
+ECO_ISLANDS = 48
+ECO_REACH_UM = 300
+
+$(BUILD)/eco.sum: $(REL10_FLOW)/final/pyr_chip.def $(BUILD)/synth/pyr_chip.v flow/corners.tcl flow/eco.tcl \
+		scripts/eco_patch.py scripts/spare_plan.py scripts/frozen_except.py FORCE
+	$(stamp)
+
+$(BUILD)/final/pyr_chip.def $(BUILD)/final/pyr_chip.odb $(BUILD)/final/pyr_chip.v $(BUILD)/final/fill.args \
+		$(BUILD)/final/sealring.args $(BUILD)/stitch.odb $(BUILD)/reports/chains.txt &: $(BUILD)/eco.sum
+	rm -rf $(ECO) $(BUILD)/final
+	mkdir -p $(ECO) $(BUILD)/final $(BUILD)/reports $(BUILD)/logs
+	python3 scripts/eco_patch.py --synth $(BUILD)/synth/pyr_chip.v --layout $(REL10_FLOW)/final/pyr_chip.v \
+		--def $(REL10_FLOW)/final/pyr_chip.def --changed-by 'u_rev*' --out $(ECO)/patch.tcl --report $(ECO)/patch.tsv
+	python3 scripts/spare_plan.py --def $(REL10_FLOW)/final/pyr_chip.def --islands $(ECO_ISLANDS) \
+		--reach $(ECO_REACH_UM) --out $(ECO)/spares.tcl --report $(ECO)/spares.rpt
+	ECO_START=$(REL10_FLOW)/final/pyr_chip.odb ECO_BUILD=$(ECO) ECO_OUT=$(BUILD)/final $(LAYOUT) flow/eco.tcl \
+		> $(BUILD)/logs/eco.log 2>&1 || (tail -30 $(BUILD)/logs/eco.log; false)
+	cp $(REL10_FLOW)/final/fill.args $(REL10_FLOW)/final/sealring.args $(BUILD)/final/
+	cp $(REL10_FLOW)/stitch.odb $(BUILD)/stitch.odb
+	cp $(REL10_FLOW)/reports/chains.txt $(BUILD)/reports/chains.txt
+	python3 scripts/frozen_except.py --removed $(ECO)/removed.txt --config signoff/pyrite.toml \
+		--fillers $(ECO)/removed_fillers.txt --start-def $(REL10_FLOW)/final/pyr_chip.def --final-def $(BUILD)/final/pyr_chip.def
+	cat $(ECO)/eco.rpt
+
+eco: $(BUILD)/final/pyr_chip.def
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure, each judged by a script of the project.
@@ -207,7 +269,7 @@ check-reserved: $(BUILD)/final/pyr_chip.def $(BUILD)/final/pyr_chip.gds
 	$(PYTHON_EXE) scripts/check_reserved.py --gds $(BUILD)/final/pyr_chip.gds
 
 # Setup and hold margins with ideal clocks on the placed layout, from which the skew bounds are derived.
-skew-budget: $(BUILD)/place.def
+skew-budget: $(FULL)/place.def
 	@mkdir -p $(CLOCK_REPORT)
 	BUDGET_DEF=$< BUDGET_OUT=$(CLOCK_REPORT)/skew_budget.tsv openroad -no_init -exit scripts/skew_budget.tcl \
 		> $(CLOCK_REPORT)/skew_budget.log 2>&1 || (tail $(CLOCK_REPORT)/skew_budget.log; false)
@@ -292,8 +354,24 @@ views-open:
 		--tech-lef $(PLATFORM)/lef/sg13g2_tech.lef || status=1; \
 	exit $$status
 
+# STRICT ANTENNA DECK
+# The kit's antenna deck passes a gate whose driver joins it only on a higher metal. This copy, made at run time,
+# counts every diffusion as no diode, so that such gates show. A ratio up to 220 against the limit of 200 stands.
+ANTENNA = build/antenna
+KIT_DRC = $(KIT_KLAYOUT)/tech/drc/rule_decks
+$(ANTENNA)/antenna.lyrdb: $(BUILD)/final/pyr_chip.gds
+	@mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA)/strict.drc
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$< -rd topcell=pyr_chip -rd report=$@.new > $(ANTENNA)/antenna.log 2>&1 \
+		|| (tail $(ANTENNA)/antenna.log; false)
+	mv $@.new $@
+
+antenna-strict: $(ANTENNA)/antenna.lyrdb
+	$(PYTHON_EXE) scripts/antenna_report.py --report $< --def $(BUILD)/final/pyr_chip.def --stands 220
+
 # BOND MAP
 # The pad list in the integration notes is generated from the pad table and the routed DEF.
-.PHONY: bond-map
+.PHONY: bond-map antenna-strict
 bond-map: $(BUILD)/final/pyr_chip.def flow/pads.tsv scripts/pad_list.py
 	python3 scripts/pad_list.py --pads flow/pads.tsv --def $(BUILD)/final/pyr_chip.def --out doc/bond_map.rst

@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set build build/flow
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/full"}]
 
 # CORNERS
 # From the clock tree on, hold is repaired at the fast corner while setup is held at the slow one.

@@ -5,7 +5,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
 read_lef $platform/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
-read_verilog $build/synth/pyr_chip.v
+read_verilog build/flow/synth/pyr_chip.v
 link_design pyr_chip
 
 # DIE AND CORE

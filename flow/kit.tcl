@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set build build/flow
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/full"}]
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
