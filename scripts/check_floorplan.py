@@ -22,6 +22,14 @@ LOOK_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|dl[hl])")
 THROUGH_PINS = {"X": "A", "Y": "A", "Q": "D"}
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
 LEF_FILES = ["sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef", "RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"]
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"spare_i(\d\d)_\w+$")
+SPARE_GATES = {"sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1", "sg13g2_mux2_1",
+               "sg13g2_xor2_1", "sg13g2_buf_2"}
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
+SPARE_TIE = "sg13g2_tielo"
+TIE_FANOUT = 8
+SPARE_REACH = 300.0                             # um, Manhattan, flop centre to spare centre (specification)
 
 Component = collections.namedtuple("Component", "name master x y orientation")
 
@@ -37,6 +45,18 @@ def read_masters():
             kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?\s*;", body)
             masters[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1), kind.group(2) or "")
     return masters
+
+
+def read_pins(names):
+    with open(os.path.join(PLATFORM, LEF_FILES[0])) as lef:
+        text = lef.read()
+    pins = {}
+    for name in names:
+        match = re.search(rf"^MACRO {name}\n(.*?)^END {name}\n", text, re.S | re.M)
+        if match:
+            found = re.findall(r"^\s*PIN (\S+)\s+DIRECTION (\w+) ;\s+USE (\w+) ;", match.group(1), re.M)
+            pins[name] = {pin: direction for pin, direction, use in found if use == "SIGNAL"}
+    return pins
 
 
 def section(text, name):
@@ -138,6 +158,10 @@ def is_plain_flop(master):
     return re.match(r"sg13g2_\w*df", master) and not master.startswith("sg13g2_sdf")
 
 
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
 def check_scan_twins(components, faults):
     plain = [component.name for component in components if is_plain_flop(component.master)]
     if plain:
@@ -146,7 +170,7 @@ def check_scan_twins(components, faults):
 
 def trace_chains(components, nets, faults, notes):
     masters = {component.name: component.master for component in components}
-    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
+    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf") and not is_spare(name)}
     pin_net = {}
     for name, (connections, _) in nets.items():
         for inst, pin in connections:
@@ -215,7 +239,7 @@ def check_chain_file(path, components, pins, faults, notes):
         return
     chains = read_chains(path, faults)
     masters = {component.name: component.master for component in components}
-    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
+    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf") and not is_spare(name)}
     if sorted(chains) != list(range(CHAIN_COUNT)):
         faults.append(f"chains {sorted(chains)} listed, expected 0 to {CHAIN_COUNT - 1}")
     listed = collections.Counter()
@@ -235,6 +259,8 @@ def check_chain_file(path, components, pins, faults, notes):
                 listed[name] += 1
                 if name not in masters:
                     faults.append(f"chain {chain} flop {name} is not in the layout")
+                elif is_spare(name):
+                    faults.append(f"chain {chain} holds the spare flop {name}")
                 elif name not in flops:
                     faults.append(f"chain {chain} flop {name} is a {masters[name]}, no scan flop")
             elif kind == "lockup":
@@ -261,12 +287,117 @@ def check_chain_file(path, components, pins, faults, notes):
                  f"{max(lengths.values(), default=0)} flops, {lockups} lockup latches")
 
 
+def centre(component, masters):
+    box = outline(component, masters)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(components, nets, masters, stage, reach, faults, notes):
+    spares = {component.name: component for component in components if is_spare(component.name)}
+    island_of = {name: SPARE_NAME.match(name).group(1) for name in spares if SPARE_NAME.match(name)}
+
+    # COUNT AND MIX
+    sizes = collections.Counter(island_of.values())
+    mix = collections.Counter(component.master for component in spares.values())
+    if spares:
+        ties = sum(1 for component in spares.values() if component.master == SPARE_TIE)
+        notes.append(f"spare cells: {len(spares) - ties} gates and flops and {ties} tie cells in {len(sizes)} islands, "
+                     f"{min(sizes.values(), default=0)} to {max(sizes.values(), default=0)} cells an island")
+        notes.append("spare mix: " + ", ".join(f"{count} {master}" for master, count in sorted(mix.items())))
+    else:
+        notes.append("spare cells: none")
+
+    # NAMES AND MASTERS
+    untagged = sorted(set(spares) - set(island_of))
+    if untagged:
+        faults.append(f"{len(untagged)} spare cells have no island tag spare_iNN_, such as {untagged[0]}")
+    allowed = SPARE_GATES | {SPARE_FLOP, SPARE_TIE}
+    strangers = sorted(name for name, component in spares.items() if component.master not in allowed)
+    if strangers:
+        faults.append(f"{len(strangers)} spare cells are of no spare master, such as {strangers[0]} "
+                      f"({spares[strangers[0]].master})")
+    pins = read_pins(sorted(allowed))
+    for master in sorted(allowed - set(pins)):
+        faults.append(f"no pins of {master} in {LEF_FILES[0]}")
+
+    # TIES AND OPEN OUTPUTS
+    pin_net = {}
+    for net, (connections, _) in nets.items():
+        for inst, pin in connections:
+            if inst in spares:
+                pin_net[inst, pin] = net
+    found = collections.defaultdict(list)
+    for name, component in sorted(spares.items()):
+        tie = component.master == SPARE_TIE
+        for pin, direction in sorted(pins.get(component.master, {}).items()):
+            label = f"{name}/{pin}"
+            net = pin_net.get((name, pin))
+            others = [(inst, other) for inst, other in (nets[net][0] if net else []) if (inst, other) != (name, pin)]
+            if direction == "OUTPUT" and not tie:
+                if others:
+                    found["driving"].append(f"{label} on net {net}")
+            elif direction == "OUTPUT":
+                strays = [f"{inst}/{other}" for inst, other in others
+                          if inst not in spares or spares[inst].master == SPARE_TIE or
+                          inst in island_of and name in island_of and island_of[inst] != island_of[name]]
+                if strays:
+                    found["strays"].append(f"{label} to {strays[0]}")
+                if len(others) > TIE_FANOUT:
+                    found["crowded"].append(f"{label} with {len(others)} pins")
+            else:
+                ties = [inst for inst, other in others if other == "L_LO" and inst in spares and
+                        spares[inst].master == SPARE_TIE]
+                if not ties:
+                    found["clock" if pin == "CLK" else "untied"].append(f"{label} on net {net}" if net else f"{label} open")
+                elif ties[0] in island_of and name in island_of and island_of[ties[0]] != island_of[name]:
+                    found["foreign"].append(f"{label} to {ties[0]}")
+    messages = {
+        "untied": "spare inputs are not tied to a spare tie-low cell",
+        "clock": "spare flop clock pins are not tied to a spare tie-low cell",
+        "foreign": "spare inputs are tied to the tie cell of another island",
+        "driving": "spare outputs are not open",
+        "strays": "spare tie cells drive a pin outside the spare inputs of their island",
+        "crowded": f"spare tie cells drive more than {TIE_FANOUT} pins",
+    }
+    for key, message in messages.items():
+        if found[key]:
+            faults.append(f"{len(found[key])} {message}, such as {found[key][0]}")
+
+    # REACH
+    # Every flop needs a spare flop and a spare gate nearby, so its distance is the larger of the two.
+    if stage != "final":
+        return
+    flops = [component for component in components if re.match(r"sg13g2_\w*df", component.master)
+             and component.master in masters and not is_spare(component.name)]
+    spare_flops = [centre(component, masters) for component in spares.values() if component.master == SPARE_FLOP]
+    spare_gates = [centre(component, masters) for component in spares.values() if component.master in SPARE_GATES]
+    if not spare_flops or not spare_gates:
+        faults.append(f"no spare {'flops' if not spare_flops else 'gates'}, so no flop has a spare within {reach:g} um")
+        return
+    worst, worst_flop, worst_kind, beyond = 0.0, "", "", 0
+    for flop in flops:
+        x, y = centre(flop, masters)
+        to_flop = min(abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in spare_flops)
+        to_gate = min(abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in spare_gates)
+        distance = max(to_flop, to_gate)
+        beyond += distance > reach
+        if distance > worst:
+            worst, worst_flop, worst_kind = distance, flop.name, "flop" if to_flop >= to_gate else "gate"
+    notes.append(f"spare reach: {len(flops)} flops, at most {worst:.1f} um from {worst_flop} to a spare {worst_kind}, "
+                 f"limit {reach:g} um")
+    if beyond:
+        faults.append(f"{beyond} of {len(flops)} flops have no spare flop and gate within {reach:g} um, "
+                      f"{worst_flop} at {worst:.1f} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--stage", choices=sorted(UTILIZATION_BANDS), default="place")
     parser.add_argument("--chains", help="chain table of the stitched layout, read in place of the scan nets")
+    parser.add_argument("--spare-reach", type=float, default=SPARE_REACH,
+                        help="um from every flop to its nearest spare flop and gate, final stage")
     arguments = parser.parse_args()
 
     masters = read_masters()
@@ -358,6 +489,9 @@ def main():
         check_chain_file(arguments.chains, components, pins, faults, notes)
     else:
         trace_chains(components, nets, faults, notes)
+
+    # SPARE CELLS
+    check_spares(components, nets, masters, arguments.stage, arguments.spare_reach, faults, notes)
 
     for note in notes:
         print(note)

@@ -120,14 +120,30 @@ sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set unannotated {}
+set open_spares 0
+set open_outputs {}
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name] ||
         [llength [get_ports -quiet $name]] || [string match u_pad_*/pad $name]} {
         continue
     }
+    # Spare outputs and the unloaded revision tie cells drive no load, so they have no wire to annotate.
+    if {[llength [set pin [get_pins -quiet $name]]] == 1} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            if {[string match spare_*/* $name]} {
+                incr open_spares
+            } else {
+                lappend open_outputs $name
+            }
+            continue
+        }
+    }
     lappend unannotated $name
 }
+puts "open spare outputs: $open_spares"
+puts "other outputs without a load: [llength $open_outputs] [join $open_outputs {, }]"
 if {[llength $unannotated]} {
     fail "[llength $unannotated] drivers without parasitics, such as [lindex $unannotated 0]"
 }
@@ -213,17 +229,46 @@ proc summary {sinks} {
         [lindex $delays end] [expr {[lindex $delays end] - [lindex $delays 0]}]]
 }
 
+# SPARE CELLS
+set spare_mix {}
+set spare_islands {}
+set spare_cells [get_cells -quiet spare_*]
+foreach cell $spare_cells {
+    dict incr spare_mix [get_property $cell ref_name]
+    if {[regexp {^spare_i(\d\d)_} [get_full_name $cell] -> island]} {
+        dict incr spare_islands $island
+    }
+}
+if {[llength $spare_cells]} {
+    set spare_ties [expr {[dict exists $spare_mix sg13g2_tielo] ? [dict get $spare_mix sg13g2_tielo] : 0}]
+    puts "spare cells: [expr {[llength $spare_cells] - $spare_ties}] gates and flops and $spare_ties tie cells in\
+        [dict size $spare_islands] islands"
+    puts "spare mix: [join [lmap master [lsort [dict keys $spare_mix]] {list [dict get $spare_mix $master] $master}] {, }]"
+} else {
+    puts "spare cells: none"
+}
+
 # SINKS
+# Spare flops have their clock pins tied low, so they are left out of the sinks and must have no clock.
 set registers {}
 set banks {}
 set unclocked {}
+set spare_sinks 0
+set clocked_spares {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set clocks [get_property $pin clocks]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match spare_* [plain [[$iterm getInst] getName]]]} {
+        incr spare_sinks
+        if {[llength $clocks]} {
+            lappend clocked_spares "[get_full_name $pin] ([get_name [lindex $clocks 0]])"
+        }
+        continue
+    }
     if {[llength $clocks] != 1} {
         lappend unclocked "[get_full_name $pin] ([llength $clocks] clocks)"
         continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
     lassign [trace [$iterm getNet]] branch parity levels
     set sink [list [insertion $pin $clocks $parity] $parity $levels [location $iterm] [get_full_name $pin]]
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -240,6 +285,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {[llength $unclocked]} {
     fail "[llength $unclocked] sinks without exactly one clock, such as [lindex $unclocked 0]"
 }
+if {[llength $clocked_spares]} {
+    fail "[llength $clocked_spares] spare flops have a clock, such as [lindex $clocked_spares 0]"
+}
+puts "spare flops left out of the sinks: $spare_sinks"
 
 # REGISTER DOMAINS
 set rows {}
