@@ -73,7 +73,7 @@ $(FULL)/pdn.odb:
 	$(call layout,pdn)
 
 define layout
-	@mkdir -p $(FULL)/logs
+	@mkdir -p $(FULL)/logs $(FULL)/reports
 	FLOW_BUILD=$(FULL) $(LAYOUT) flow/$(1).tcl > $(FULL)/logs/$(1).log 2>&1 || (tail -30 $(FULL)/logs/$(1).log; false)
 endef
 
@@ -243,7 +243,9 @@ sim-checks-netlist: $(BUILD)/final/pyr_chip.v
 
 # Clock skew and insertion delay by domain, and the bank clock lead, at the slow and the fast corner.
 CLOCK_REPORT = build/clock_report
-clock-report: $(BUILD)/final/pyr_chip.def
+# CLOCK_LAYOUT names another layout, such as the full flow's build/full/final/pyr_chip.def.
+CLOCK_LAYOUT = $(BUILD)/final/pyr_chip.def
+clock-report: $(CLOCK_LAYOUT)
 	@mkdir -p $(CLOCK_REPORT)
 	@status=0; for corner in slow fast; do \
 		log=$(CLOCK_REPORT)/clocks_$$corner.log; \
@@ -260,7 +262,8 @@ $(CLOCK_REPORT)/stitch.def: $(BUILD)/stitch.odb
 
 check-floorplan-final: $(CLOCK_REPORT)/stitch.def $(BUILD)/final/pyr_chip.def $(BUILD)/reports/chains.txt
 	python3 scripts/check_floorplan.py --def $(CLOCK_REPORT)/stitch.def --stage stitch --chains $(BUILD)/reports/chains.txt
-	python3 scripts/check_floorplan.py --def $(BUILD)/final/pyr_chip.def --stage final --chains $(BUILD)/reports/chains.txt
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/pyr_chip.def --stage final --chains $(BUILD)/reports/chains.txt \
+		--spare-reach $(ECO_REACH_UM)
 
 # Every shape on Metal1 to Metal5 inside the reserved square, in the routed DEF and in the final GDS.
 check-reserved: $(BUILD)/final/pyr_chip.def $(BUILD)/final/pyr_chip.gds
@@ -281,7 +284,8 @@ own-checks: scan-shift scan-capture sim-checks sim-checks-netlist check-floorpla
 # Everything from a clean checkout: the layout to GDS, the whole sign-off, then the project's own checks.
 # SIGNOFF_FLAGS passes --release or --record to the sign-off run.
 SIGNOFF_FLAGS ?=
-signoff: gds layout-image
+# The full flow's stitched layout serves the fault that rebuilds the clock tree without the bank lead.
+signoff: gds layout-image $(FULL)/stitch.odb
 	signoff run signoff/pyrite.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
@@ -363,7 +367,8 @@ $(ANTENNA)/antenna.lyrdb: $(BUILD)/final/pyr_chip.gds
 	@mkdir -p $(ANTENNA)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA)/strict.drc
-	klayout -b -r $(ANTENNA)/strict.drc -rd input=$< -rd topcell=pyr_chip -rd report=$@.new > $(ANTENNA)/antenna.log 2>&1 \
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$< -rd topcell=pyr_chip -rd report=$@.new -rd threads=4 \
+		> $(ANTENNA)/antenna.log 2>&1 \
 		|| (tail $(ANTENNA)/antenna.log; false)
 	mv $@.new $@
 

@@ -39,6 +39,42 @@ def read_flops(path):
     return flops, cells
 
 
+def assign(flops, centres):
+    groups = [[] for _ in centres]
+    worst = 0.0
+    for x, y in flops:
+        distances = [abs(x - centre_x) + abs(y - centre_y) for centre_x, centre_y in centres]
+        index = min(range(len(centres)), key=distances.__getitem__)
+        groups[index].append((x, y))
+        worst = max(worst, distances[index])
+    return groups, worst
+
+
+# Each round gives every register to its nearest centre and moves each centre to the point that is nearest to the
+# farthest of its registers. In Manhattan distance that point is the middle of the group's bounding box in the
+# coordinates x + y and x - y. The centre then goes to the register nearest that point, so that the island starts
+# in the rows of the logic, never over a bank. The best round is kept.
+def refine(flops, centres, worst, rounds=20):
+    best = (worst, list(centres))
+    for _ in range(rounds):
+        groups, worst = assign(flops, centres)
+        if worst < best[0]:
+            best = (worst, list(centres))
+        moved = []
+        for group, centre in zip(groups, centres):
+            if not group:
+                moved.append(centre)
+                continue
+            sums = [x + y for x, y in group]
+            differences = [x - y for x, y in group]
+            middle_sum = (min(sums) + max(sums)) / 2.0
+            middle_difference = (min(differences) + max(differences)) / 2.0
+            middle_x, middle_y = (middle_sum + middle_difference) / 2.0, (middle_sum - middle_difference) / 2.0
+            moved.append(min(group, key=lambda point: abs(point[0] - middle_x) + abs(point[1] - middle_y)))
+        centres = moved
+    return best[1], best[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare cell islands for the ECO")
     parser.add_argument("--def", dest="def_path", required=True, help="start layout")
@@ -54,7 +90,7 @@ def main():
 
     # ISLAND CENTRES
     # Farthest-first choice over the registers: each new centre is the register farthest from those chosen, which
-    # keeps the largest distance within twice the best possible.
+    # keeps the largest distance within twice the best possible, and refine() then lowers it.
     centres = [min(flops)]
     nearest = [abs(x - centres[0][0]) + abs(y - centres[0][1]) for x, y in flops]
     while len(centres) < arguments.islands:
@@ -62,7 +98,7 @@ def main():
         centres.append(flops[index])
         nearest = [min(distance, abs(x - flops[index][0]) + abs(y - flops[index][1]))
                    for distance, (x, y) in zip(nearest, flops)]
-    worst = max(nearest)
+    centres, worst = refine(flops, centres, max(nearest))
     if worst > arguments.reach:
         sys.exit(f"spare plan: FAIL {arguments.islands} islands leave a register {worst:.0f} um from the nearest, "
                  f"over the reach of {arguments.reach:.0f} um")
