@@ -196,7 +196,8 @@ rel10: $(REL10_FLOW)/final/pyr_chip.def
 # writes the signed-off files from the release 1.0 layout.
 ECO = $(BUILD)/eco
 ECO_ISLANDS = 48
-ECO_REACH_UM = 300
+# Largest distance from a register to a spare flop and gate, derived in the specification, section Spare cells.
+ECO_REACH_UM = 280
 
 $(BUILD)/eco.sum: $(REL10_FLOW)/final/pyr_chip.def $(BUILD)/synth/pyr_chip.v flow/corners.tcl flow/eco.tcl \
 		scripts/eco_patch.py scripts/spare_plan.py scripts/frozen_except.py FORCE
@@ -284,8 +285,8 @@ own-checks: scan-shift scan-capture sim-checks sim-checks-netlist check-floorpla
 # Everything from a clean checkout: the layout to GDS, the whole sign-off, then the project's own checks.
 # SIGNOFF_FLAGS passes --release or --record to the sign-off run.
 SIGNOFF_FLAGS ?=
-# The full flow's stitched layout serves the fault that rebuilds the clock tree without the bank lead.
-signoff: gds layout-image $(FULL)/stitch.odb
+# The release 1.0 rebuild serves the fault that builds its clock tree again without the bank lead.
+signoff: gds layout-image $(REL10_FLOW)/stitch.odb
 	signoff run signoff/pyrite.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
@@ -374,6 +375,12 @@ $(ANTENNA)/antenna.lyrdb: $(BUILD)/final/pyr_chip.gds
 
 antenna-strict: $(ANTENNA)/antenna.lyrdb
 	$(PYTHON_EXE) scripts/antenna_report.py --report $< --def $(BUILD)/final/pyr_chip.def --stands 220
+
+# SPARE ISLANDS
+# The island table in the integration notes is generated from the routed DEF.
+.PHONY: spare-list
+spare-list: $(BUILD)/final/pyr_chip.def scripts/spare_list.py
+	python3 scripts/spare_list.py --def $(BUILD)/final/pyr_chip.def --out doc/spare_islands.rst
 
 # BOND MAP
 # The pad list in the integration notes is generated from the pad table and the routed DEF.

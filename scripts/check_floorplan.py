@@ -29,7 +29,7 @@ SPARE_GATES = {"sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_a21oi_
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
 SPARE_TIE = "sg13g2_tielo"
 TIE_FANOUT = 8
-SPARE_REACH = 300.0                             # um, Manhattan, flop centre to spare centre (specification)
+SPARE_REACH = 280.0                             # um, Manhattan, flop centre to spare centre (specification)
 
 Component = collections.namedtuple("Component", "name master x y orientation")
 
