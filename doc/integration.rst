@@ -51,10 +51,103 @@ and with the chip's 8 lanes it returns 0x5008 on release 1.0 and 0x5028 on
 release 1.1. The pads, the register map and the function are otherwise the
 same in both.
 
+A later revision changes the field by metal alone, as the specification
+gives in its section Silicon revision.
+
+Spare cells
+-----------
+
+Release 1.1 carries 624 spare gates and flops in 48 islands, 1.04% of the
+placed cells, for fixes by a change of metal alone. Each island holds the
+same 13 cells and 4 tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per island
+     - In all
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 96
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 96
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 96
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 48
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 48
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 48
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 48
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - 48
+   * - ``sdfrbpq``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 96
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 4
+     - 192
+
+A cell is named ``spare_iNN_KIND_K``: island NN, kind as above, K from 0.
+The tie cells are ``spare_iNN_tielo_K`` and drive the nets
+``spare_iNN_tie_K``, each to at most 8 inputs of its own island. Every
+input of a spare is on such a net, the flops' ``CLK``, ``RESET_B``,
+``SCD`` and ``SCE`` included, and every output is open. The spare flops
+are in no scan chain and no clock tree.
+
+Every register of the design has a spare flop and a spare gate within
+280 um (Manhattan distance between cell centres). The specification
+derives that bound from the wire delay that a fix on the worst setup path
+can afford, in its section Spare cells. The floorplan check of the
+routed layout measures the largest such distance (``runs/eco.rst``).
+
+To use a spare in a fix of metal alone:
+
+- Cut the input from its tie net and wire it to the new signal. Wire the
+  output into the net it is to drive. A tie net that loses its last load
+  stays as it is.
+- A spare flop needs ``CLK`` on a leaf net of the clock tree of its
+  domain, next to the registers it joins, and ``RESET_B`` on that
+  domain's synchronized reset, or on the output of a spare inverter whose
+  input stays tied, if it needs no reset. ``SCE`` stays tied low. The flop
+  is then in no chain, which the scan check and the test patterns must
+  allow for, unless its ``SCD``, ``SCE`` and ``Q`` are also wired into a
+  chain beside a neighbour.
+- A constant 1 comes from a spare inverter with its input tied.
+- The changed netlist must again be proved equal to the changed RTL, and
+  the layout signed off with the frozen placement and clock tree of the
+  release it changes, as release 1.1 was (``runs/eco.rst``).
+
+The islands, from the routed layout of release 1.1:
+
+.. include:: spare_islands.rst
+
 Scan test
 ---------
 
-Every flop is a scan flop. The eight chains run from ``vin_data[i]`` to
+Every flop of the design is a scan flop, and the 96 spare flops are in
+no chain. The eight chains run from ``vin_data[i]`` to
 ``vout_data[i]`` for i = 0 to 7, with 1,007 or 1,008 flops each and 16
 lockup latches where a chain changes clock tree. The chain order is
 written by the layout flow to ``build/flow/reports/chains.txt``.

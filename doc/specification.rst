@@ -441,7 +441,8 @@ these bounds guard the structure of the trees.
 Test
 ----
 
-Full scan replaces every flop. Eight chains run from ``vin_data[7:0]`` to
+Full scan replaces every flop of the design. The spare flops (section
+Spare cells) are scan flops too, but they are in no chain. Eight chains run from ``vin_data[7:0]`` to
 ``vout_data[7:0]`` while ``test_mode`` is high, balanced within 10 flops,
 and no chain ends on a synchronizer's first stage. ``pyr_sram`` holds
 ``A_MEN`` and ``A_BIST_MEN`` low while ``test_mode`` is high, so scan shift
@@ -493,6 +494,73 @@ from ``u_rev1_lo`` to ``u_rev1_hi``, while ``ID[7]`` stays on
 ``u_rev2_lo``. The connections in ``pyr_chip`` must change with the metal,
 so that the changed netlist stays equivalent to the RTL, and so must the
 revision that the chip testbench expects.
+
+Spare cells
+-----------
+
+Release 1.1 adds spare cells, so that a later fix of the logic needs a
+change of metal alone. They are placed in 48 islands over the logic
+channels, each island with the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - any small gate, and a constant 1 from an inverter
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an and-or or or-and term in one stage
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - a select or a compare
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater on a lengthened net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register with asynchronous reset
+   * - ``sg13g2_tielo``
+     - 4
+     - ties the island's inputs, at most 8 pins a cell
+
+That is 13 spare gates and flops an island and 624 in all, 1.04% of the
+60,075 placed cells of release 1.0, with 192 tie cells. Every input of a
+spare, the flops' clock, reset, scan input and scan enable included, is
+tied low by a tie cell of its own island, and every output is open. The
+spare flops are in no scan chain and no clock tree. Every name starts
+with ``spare_i`` and the island's number: ``spare_i07_nand2_1`` is the
+second NAND2 of island 7, and ``spare_i07_tie_0`` the net of its first tie
+cell.
+
+The islands are placed so that every register of the design has a spare
+flop and a spare gate within 280 um, counted as the Manhattan distance
+between cell centres. That distance comes from the wire delay that a fix
+on a setup-critical path can afford:
+
+- The worst setup slack of release 1.0 is +1.288 ns, in ``func`` at the
+  slow corner. A fix on that path may spend half of it, 0.644 ns, and
+  leave the rest as margin.
+- The spare gate itself takes about 0.1 ns beyond the gate it extends
+  (``sg13g2_nand2_1`` into a small load at the slow corner), which leaves
+  0.544 ns for the wire.
+- The detour runs to the island and back, twice the distance d. It is
+  driven, in the worst case, by a cell of the smallest drive, whose delay
+  at the slow corner grows by 4.34 ns a pF (the slope of the
+  ``sg13g2_nand2_1`` delay table). The router's signal wire has
+  2.07 ohm and 0.173 fF a um, and 0.194 fF at the slow corner's
+  capacitance scale of 1.12.
+- The added delay is then 4.34 kohm x 0.194 fF x 2d plus half of
+  2.07 ohm x 0.194 fF x (2d) squared. It reaches 0.544 ns at 2d = 569 um,
+  so d = 284 um, rounded down to 280 um.
+
+The placement of the islands starts from the registers of the release
+1.0 layout: each island centre is first chosen as the register farthest
+from the centres chosen before, and the centres are then moved, in a few
+rounds, to the middle of the registers nearest to them.
 
 Floorplan
 ---------
@@ -608,7 +676,7 @@ Area and outline. One bank is 784.48 x 626.7 um, so the twelve take
 scan swap, 44,872 cells of 0.850 mm2, so the cells and banks take
 6.750 mm2. At the starting utilization of 52% the placeable core must be
 6.750 / 0.52 = 12.98 mm2, and with the reserved square (0.16 mm2) the core
-is 13.14 mm2. We take 7,819 sites of 0.48 um by 926 rows of 3.78 um:
+is 13.14 mm2. The core takes 7,819 sites of 0.48 um by 926 rows of 3.78 um:
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +715,7 @@ the banks 0.8 ns ahead of their registers gives the path about 2.0 ns.
 SRAM input hold. The slow Liberty asks 0.89 to 1.05 ns of hold on
 ``A_ADDR``, ``A_DIN`` and ``A_BM`` and on the BIST pins, against about
 0.35 ns of clock-to-output of the driving flops. The input setup is
-negative (-0.6 to -0.9 ns), so we clock the twelve banks about 0.8 ns
+negative (-0.6 to -0.9 ns), so the twelve banks are clocked about 0.8 ns
 ahead of the registers around them, which leaves the input paths more
 than 10 ns and removes most of the hold shortfall. The BIST data and
 compare are one bit each, copied to all 64 pins inside the wrapper, so
@@ -666,7 +734,7 @@ out because the bank lead sets those:
   can lose more than the skew.
 - Hold term: with ideal clocks, the shortest register path at the fast
   corner has a hold slack of 0.164 ns (a scan link in the ``shift`` mode,
-  which clocks every register from ``clk``). We let repair add at most one
+  which clocks every register from ``clk``). Repair may add at most one
   delay cell to such a path (``sg13g2_dlygate4sd3_1``, about 0.29 ns at
   the fast corner), so the fast-corner skew may reach 0.454 ns. The tree's
   delays grow from the fast to the slow corner by the ratio of its mean
