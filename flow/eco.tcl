@@ -181,6 +181,50 @@ foreach inst [$block getInsts] {
     }
 }
 
+# DETAILED ROUTE
+set_thread_count 8
+detailed_route -output_drc $eco_build/route_drc.rpt -verbose 1
+set_thread_count 4
+set markers 0
+if {[file exists $eco_build/route_drc.rpt]} {
+    set drc [open $eco_build/route_drc.rpt]
+    set markers [regexp -all {violation type} [read $drc]]
+    close $drc
+}
+set antennas [check_antennas -report_file $eco_build/route_antenna.rpt]
+
+# ANTENNA REPAIR
+# Rerouted nets can break the antenna rule again. Each round puts diodes on the nets that break it and routes
+# again; the stage stops if three rounds leave any.
+set antenna_rounds 0
+while {$antennas > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    lock_start
+    detailed_placement
+    unlock_start
+    global_connect
+    set_thread_count 8
+    detailed_route -output_drc $eco_build/route_drc.rpt -verbose 1
+    set_thread_count 4
+    set antennas [check_antennas -report_file $eco_build/route_antenna.rpt]
+    puts "eco: antenna round $antenna_rounds leaves $antennas nets"
+}
+if {$antennas > 0} {
+    stop_flow "$antennas nets break the antenna rule after $antenna_rounds repair rounds"
+}
+if {$antenna_rounds > 0} {
+    set markers 0
+    if {[file exists $eco_build/route_drc.rpt]} {
+        set drc [open $eco_build/route_drc.rpt]
+        set markers [regexp -all {violation type} [read $drc]]
+        close $drc
+    }
+}
+if {$markers > 0} {
+    stop_flow "$markers DRC markers after detailed route, in $eco_build/route_drc.rpt"
+}
+
 # FILLERS BACK
 # A start filler goes back under its own name unless a new cell overlaps it; the gaps it leaves are filled anew.
 set new_cells [dict create]
@@ -221,18 +265,6 @@ global_connect
 check_placement
 puts "eco: $restored fillers back, [llength $removed_fillers] under new cells"
 
-# DETAILED ROUTE
-set_thread_count 8
-detailed_route -output_drc $eco_build/route_drc.rpt -verbose 1
-set_thread_count 4
-set markers 0
-if {[file exists $eco_build/route_drc.rpt]} {
-    set drc [open $eco_build/route_drc.rpt]
-    set markers [regexp -all {violation type} [read $drc]]
-    close $drc
-}
-set antennas [check_antennas -report_file $eco_build/route_antenna.rpt]
-
 # REPORT
 set cells 0
 foreach inst [$block getInsts] {
@@ -247,6 +279,7 @@ puts $output "fillers_removed [llength $removed_fillers]"
 puts $output "nets_rerouted $rerouted"
 puts $output "drc_markers $markers"
 puts $output "antenna_nets $antennas"
+puts $output "antenna_rounds $antenna_rounds"
 puts $output "core_cells $cells"
 close $output
 set output [open $eco_build/removed.txt w]
