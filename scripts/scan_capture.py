@@ -297,7 +297,7 @@ def run(args, folder, say, faults):
         netlist = os.path.join(folder, "pyr_chip.v")
         say(f"netlist {netlist}, a copy of {args.netlist} with")
         say("  " + write_broken(text, instances, order, banks, args.break_kind, args.break_cell, netlist))
-    netlist_flops, cell_faults = check_cells(chains, instances)
+    netlist_flops, spare_flops, cell_faults = check_cells(chains, instances)
     for fault in cell_faults:
         say(f"FAIL: {fault}")
     if cell_faults:
@@ -410,7 +410,8 @@ def run(args, folder, say, faults):
     # FIGURES
     bits = len(flops) * args.patterns
     figures = [("patterns", f"{args.patterns} (seed {args.seed})"),
-               ("flops compared", f"{len(flops)} of {netlist_flops} in the netlist, {bits} bits"),
+               ("flops compared",
+                f"{len(flops)} of {netlist_flops} in the netlist, {bits} bits; {spare_flops} spare flops in no chain"),
                ("bits excluded", "0"),
                ("bits failed", failed),
                ("bits changed by capture", f"{changed} ({100 * changed / bits:.1f}%)"),

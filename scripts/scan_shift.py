@@ -104,16 +104,20 @@ def check_cells(chains, instances):
                 problems["flop"].append(f"{where} ({instances[name][0]})")
             elif kind == "lockup" and not LATCH.match(instances[name][0]):
                 problems["latch"].append(f"{where} ({instances[name][0]})")
-    flops = [name for name, (cell, _, _) in instances.items() if ANY_FLOP.match(cell)]
+    # Spare flops (spare_*) are tied off and in no chain by design, so they are counted apart; a listed one fails.
+    spares = [name for name, (cell, _, _) in instances.items() if ANY_FLOP.match(cell) and name.startswith("spare_")]
+    problems["spare"] = sorted(name for name in spares if name in listed)
+    flops = [name for name, (cell, _, _) in instances.items() if ANY_FLOP.match(cell) and not name.startswith("spare_")]
     problems["plain"] = [f"{name} ({instances[name][0]})" for name in flops if not SCAN_FLOP.match(instances[name][0])]
     problems["unlisted"] = [name for name in flops if name not in listed]
     texts = {"missing": "listed instances are not in the netlist",
              "flop": "listed flops are not scan flops",
              "latch": "listed lockups are not latches",
              "plain": "flops of the netlist are not scan flops",
-             "unlisted": "flops of the netlist are in no chain"}
+             "unlisted": "flops of the netlist are in no chain",
+             "spare": "spare flops are listed in a chain"}
     faults = [f"{len(names)} {texts[key]}, first {names[0]}" for key, names in problems.items() if names]
-    return len(flops), faults
+    return len(flops), len(spares), faults
 
 
 # BROKEN COPY
@@ -319,7 +323,7 @@ def run(args, folder, say, faults):
         netlist = os.path.join(folder, "pyr_chip.v")
         say(f"netlist {netlist}, a copy of {args.netlist} in which")
         say("  " + write_broken(text, instances, chains, args.break_chain, args.break_kind, netlist))
-    netlist_flops, cell_faults = check_cells(chains, instances)
+    netlist_flops, spare_flops, cell_faults = check_cells(chains, instances)
     for fault in cell_faults:
         say(f"FAIL: {fault}")
     faults += cell_faults
@@ -369,7 +373,8 @@ def run(args, folder, say, faults):
     if spread > CHAIN_SPREAD:
         chain_faults.append(f"spread {spread} flops above the limit of {CHAIN_SPREAD}")
     figures = [("chains", len(chains)),
-               ("flops in chains", f"{sum(lengths.values())} (netlist {netlist_flops})"),
+               ("flops in chains",
+                f"{sum(lengths.values())} (netlist {netlist_flops}, and {spare_flops} spare flops in no chain)"),
                ("shortest chain", f"{min(lengths.values())} flops"),
                ("longest chain", f"{longest} flops"),
                ("spread", f"{spread} flop{'s' if spread != 1 else ''} (limit {CHAIN_SPREAD})"),
