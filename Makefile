@@ -362,13 +362,15 @@ views-open:
 # STRICT ANTENNA DECK
 # The kit's antenna deck passes a gate whose driver joins it only on a higher metal. This copy, made at run time,
 # counts every diffusion as no diode, so that such gates show. A ratio up to 220 against the limit of 200 stands.
+# The deck writes a relative report path from the input's folder, so both paths are absolute.
 ANTENNA = build/antenna
 KIT_DRC = $(KIT_KLAYOUT)/tech/drc/rule_decks
 $(ANTENNA)/antenna.lyrdb: $(BUILD)/final/pyr_chip.gds
 	@mkdir -p $(ANTENNA)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA)/strict.drc
-	klayout -b -r $(ANTENNA)/strict.drc -rd input=$< -rd topcell=pyr_chip -rd report=$@.new -rd threads=4 \
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=pyr_chip -rd report=$(abspath $@.new) \
+		-rd threads=4 \
 		> $(ANTENNA)/antenna.log 2>&1 \
 		|| (tail $(ANTENNA)/antenna.log; false)
 	mv $@.new $@
