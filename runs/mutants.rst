@@ -89,7 +89,7 @@ The check has two gaps:
 
 - It tests the abort in a search only. An abort in an accumulation or by a
   BIST start leaves words the same way, and every flush reaches the fill
-  counts through the same mux, so we did not add those cases.
+  counts through the same mux, so those cases were not added.
 - The bench cannot see the fill counts, so the check relies on the streams
   holding words when the write arrives. They do at the point that the
   SPI timing gives now, and a change of that timing or of the search's

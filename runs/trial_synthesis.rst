@@ -4,7 +4,7 @@ Trial synthesis and the lane count
 The first synthesis of the whole chip at the planned 16 correlation lanes
 gave 46,214 logic cells (3,507 buffers and 2 tie cells not counted) and
 8,636 registers, against the plan's estimate of about 31,000 cells. The
-accepted range of ``CORR_LANES`` is 8 to 24, so we set it to 8, the count
+accepted range of ``CORR_LANES`` is 8 to 24, so it was set to 8, the count
 nearest the plan.
 
 .. list-table::
@@ -34,7 +34,7 @@ about 3,400 at 16 lanes: the reference delay lines and their standby words,
 the lane sums, the copy of the sums for the minimum search, the 17-deep
 history of sums and the stream word FIFOs. The frame-buffer streams add
 about 1,200. Reducing them would mean a different search structure, which
-we have not tried.
+which was not tried.
 
 The sign-off limit allows 1.5 times the planned 62,000 cells of the
 sign-off configuration, so the count passes there. At 8 lanes the chip

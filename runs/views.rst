@@ -1,8 +1,8 @@
 Hand-off views
 ==============
 
-We rebuilt the hand-off views of ``pyr_chip`` from the routed layout in
-``build/flow/final`` with ``make views``, and opened each of them once with
+The hand-off views of ``pyr_chip`` were rebuilt from the routed layout in
+``build/flow/final`` with ``make views``, and each was opened once with
 the tool that will read it (``make views-open``). From an empty folder
 ``make views`` took 1 min 23 s and ``make views-open`` 2 min 14 s, each
 session on 4 threads.
@@ -19,7 +19,7 @@ committed constraints. The netlist is written from the database in the
 slow session, with the same cells left out as in the finish stage.
 
 The old views held one SPEF, extracted with the kit's nominal rules, and
-all three timing views were written from it. We now write one SPEF for
+all three timing views were written from it. The views now hold one SPEF for
 each corner, with the ground and coupling capacitance scaled by 1.12
 (slow), 1 (typical) and 0.88 (fast), as the sign-off command does. The
 layout tool rejects ``adjust_rc`` as not implemented and stops the script
@@ -93,7 +93,7 @@ one, which is rounding to six digits. The sums are 765.807, 683.757 and
 601.706 pF. The 337,184 resistors and their sum (11,040,827 ohm) are the
 same in all three files.
 
-The scaling moves the slow timing view as expected. We wrote it once more
+The scaling moves the slow timing view as expected. It was written once more
 from the nominal SPEF, as the old flow did, and compared the first entry
 of two tables:
 
@@ -190,7 +190,7 @@ sign-off run on the same layout (its timing reports), in ns:
 Failing inputs
 --------------
 
-Each check was made to fail once. We ran ``make views-open`` on a folder
+Each check was made to fail once: ``make views-open`` ran on a folder
 of links to the good views, with truncated copies of the slow timing view
 (50 kB), the typical SPEF (35 MB), the GDS (1 MB) and the abstract (3 kB),
 and without ``operation.sdc``. It ended with exit status 2 from make
