@@ -1,8 +1,9 @@
 name,figure,value
 pyrite,bench_bist_cycles,42265
 pyrite,bench_lanes,8
+pyrite,bench_revision,1
 pyrite,bench_search_cycles,454725
-pyrite,cell_area_um2,975109
+pyrite,cell_area_um2,987928
 pyrite,core_area_um2,1.3137e+07
 pyrite,die_area_um2,1.91462e+07
 pyrite,excepted_endpoints,20638
@@ -10,9 +11,9 @@ pyrite,exceptions,25
 pyrite,hold_slack_ns,0.072296
 pyrite,max_delays_ns,11.428
 pyrite,period_ns,11.428
-pyrite,power_mw,49.9256
+pyrite,power_mw,49.9313
 pyrite,search_cycles_at_16_lanes,227362
-pyrite,setup_slack_ns,1.28842
-pyrite,synth_cells,44916
+pyrite,setup_slack_ns,1.27909
+pyrite,synth_cells,44849
 pyrite,timed_endpoints,85738
-pyrite,wire_length_um,4.33435e+06
+pyrite,wire_length_um,4.34798e+06
