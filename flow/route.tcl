@@ -10,8 +10,12 @@ read_modes
 source $platform/setRC.tcl
 
 # BANK ANTENNA DIODES
-# The bank abstract carries no antenna values, so the router can't see a long wire into a bank input or out of a
-# bank output. A diode is put beside every bank input pin and beside every gate that a bank output drives.
+# The flow reads the bank's LEF from the platform ($platform/lef), which is the kit's LEF of the bank byte for byte.
+# It gives ANTENNAGATEAREA and partial metal areas on every Metal2 input pin and ANTENNADIFFAREA on every output
+# pin, so the router's antenna check and repair see the bank's gates and drivers. A diode is still put beside every
+# bank input pin and beside every gate that a bank output drives, as in release 1.0, whose layout release 1.1
+# keeps. A layout of the full flow without them passed the router's check and the strict antenna deck with no
+# marker (runs/antenna.rst), so the next full layout can leave them out.
 set diode_master [$db findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
