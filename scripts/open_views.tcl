@@ -122,16 +122,46 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "no annotation report for $spef"
 }
+# An output that drives no load has no wire either: the spare cells' outputs and the unloaded revision tie cells.
+proc drives_nothing {driver} {
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] != 1} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+        return 1
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] in {input inout}} {
+            return 0
+        }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] in {output inout}} {
+            return 0
+        }
+    }
+    return 1
+}
 set strays {}
+set open_outputs {}
 foreach line [split $annotation \n] {
     set driver [string trim $line]
     if {$driver eq "" || [string match Found* $driver]} {
         continue
     }
     if {[get_ports -quiet $driver] eq "" && ![string match u_pad_*/pad $driver]} {
-        lappend strays $driver
+        if {[drives_nothing $driver]} {
+            lappend open_outputs $driver
+        } else {
+            lappend strays $driver
+        }
     }
 }
+set open_spares [llength [lsearch -all -glob $open_outputs spare_*]]
+puts "open views: [llength $open_outputs] outputs drive no load and have no wire ($open_spares of spare cells;\
+    [join [lsearch -all -inline -not -glob $open_outputs spare_*] {, }])"
 if {$partial > 0 || [llength $strays] > 0} {
     fail "$spef leaves [llength $strays] inner drivers and $partial partly without parasitics\
         ([join [lrange $strays 0 4] {, }])"
