@@ -397,7 +397,9 @@ own SPEF. Note the following limits of the timing views:
 tool that will read it. OpenROAD reads each timing view beside the kit's
 Liberty and counts its cell, pins and arcs, and in separate sessions links
 the netlist with the kit's LEF and Liberty, reads each corner's SPEF, checks
-that only the port nets lack parasitics, and times each mode. KLayout
+that only the port nets and the outputs without a load (the spare cells'
+open outputs and the three unloaded revision tie cells) lack parasitics,
+and times each mode. KLayout
 opens the GDS (top cell, outline, cell count, seal ring and fill) and
 reads the abstract through its LEF reader (macro, size and pins). The
 target fails on a missing, unreadable or empty view.

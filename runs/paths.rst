@@ -196,6 +196,28 @@ Its summary on run rel2:
      shift  setup slow_1p08V_125C   +2.999     3  u_core/u_spi/miso_shift_q[15]$_DFF_NN0_ -> spi_miso
      shift  hold  fast_1p32V_m40C   +0.080     0  u_core/u_corr/code_q[0]$_DFFE_PN0P_ -> u_core/u_seq/last_code_q[1]$_DFFE_PN0P_/SCD
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the layout of release 1.0 and adds the ECO's cells
+(``runs/eco.rst``). The script's summary on the sign-off output of run
+rec3 names the same start and end points at the same corners:
+
+.. code-block:: text
+
+   worst corner of each mode
+     mode   side  corner             slack cells  start -> end
+     bist   setup slow_1p08V_125C   +1.279    42  u_core/u_solver/state_q[1]$_DFFE_PN0P_ -> u_core/u_solver/acc1_q[7]$_DFFE_PN0P_/D
+     bist   hold  fast_1p32V_m40C   +0.072     3  u_core/u_bist/addr_q[2]$_DFFE_PN0P_ -> u_core/u_bank_f4/u_macro/A_BIST_ADDR[2]
+     func   setup slow_1p08V_125C   +1.279    42  u_core/u_solver/state_q[1]$_DFFE_PN0P_ -> u_core/u_solver/acc1_q[7]$_DFFE_PN0P_/D
+     func   hold  fast_1p32V_m40C   +0.072     3  u_core/u_bist/addr_q[2]$_DFFE_PN0P_ -> u_core/u_bank_f4/u_macro/A_BIST_ADDR[2]
+     shift  setup slow_1p08V_125C   +2.997     3  u_core/u_spi/miso_shift_q[15]$_DFF_NN0_ -> spi_miso
+     shift  hold  fast_1p32V_m40C   +0.078     0  u_core/u_corr/code_q[0]$_DFFE_PN0P_ -> u_core/u_seq/last_code_q[1]$_DFFE_PN0P_/SCD
+
+The solver path's data path grew from 9.390 to 9.398 ns, with the same
+repeater chain of seven cells (1.865 ns), so the judgement on the decode
+stands.
+
 Not checked
 -----------
 

@@ -29,7 +29,7 @@ timing view from its own corner's SPEF, one corner a session.
 OpenROAD's nominal file is the same as the typical SPEF of the sign-off run
 on this layout, line for line but for the date. Sign-off's slow and fast
 files carry those numbers under ``*C_UNIT 1.12 PF`` and ``0.88 PF``, while
-ours carry the scaled numbers under ``1 PF``, which any reader takes.
+the views carry the scaled numbers under ``1 PF``, which any reader takes.
 
 The old views also held ``pyr_chip_func.sdc``, a 564 kB flat copy of the
 ``func`` mode written by the timer. They now hold the committed SDC of
