@@ -1,6 +1,74 @@
 Own checks
 ==========
 
+Release 1.1
+-----------
+
+``make own-checks`` ran after the release runs rel3 (commit 213110b) and
+rel4 (commit 21923db) on the layout of release 1.1, and every check
+passed in both: scan shift through 8 chains of 1,007 and 1,008 flops with
+16 lockup latches; scan capture of 48,360 bits of 8,060 flops; four-state
+reset of the RTL (388 probes) and of the routed netlist (204 probes and
+7,404 register cells, the 96 spare flops among them, which their tied
+reset holds known); pixel latency 9 cycles; sum-store 1,920 pixels in
+3,839 cycles; floorplan, reserved square and clock report.
+The clock figures below are those of release 1.0 within 3 ps of
+insertion, since release 1.1 carries its tree: ``clk`` skew 0.493 ns at
+the slow corner, banks 0.723 to 0.960 ns ahead of the mean of their
+neighbours and at least 0.654 ns ahead of each.
+
+The checks that count flops and clock sinks count the spare cells apart:
+
+- The floorplan check lists the spare cells by master and island, fails
+  an untagged spare, a spare of another master, an input not tied to a
+  tie cell of its own island, a spare output that drives a net, a tie
+  cell with more than 8 pins and a spare flop in a chain, and measures
+  the largest distance from a register of the design to its nearest spare
+  flop and spare gate against the 280 um of the specification. On the
+  routed layout: 624 gates and flops and 192 tie cells in 48 islands of 17
+  cells, every one of the 8,060 design flops within 248.2 um (the worst
+  is ``u_core/u_bank_s0/read_q[57]``).
+- The clock report leaves the 96 spare flops out of the sinks, fails a
+  spare flop that has a clock, and lists the outputs without a load: the
+  624 open spare outputs, and the three unloaded revision tie cells
+  ``u_rev0_lo``, ``u_rev1_hi`` and ``u_rev2_hi``.
+- Scan shift and scan capture count the 96 spare flops apart from the
+  8,060 chained ones, and fail a spare flop listed in a chain.
+
+Broken inputs of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Outcome
+   * - floorplan, spare reach
+     - the first island plan (farthest-first centres alone), judged against
+       a bound of 250 um
+     - fail: 36 of 8,060 flops had no spare flop and gate within 250 um,
+       the worst at 305.2 um; the islands were then refined
+   * - floorplan, chains (fault ``unchained_flop``)
+     - a scan flop outside the islands added to the DEF in no chain
+     - fail: ``1 scan flops are in no chain, such as unchained_q``
+   * - clock report (fault ``flop_clock_tied``)
+     - a design flop's clock pin moved onto a tie net
+     - fail: ``1 sinks without exactly one clock``
+   * - scan shift, spares
+     - a chain list with a spare flop in place of a chained one
+     - fail: ``1 spare flops are listed in a chain`` and the flop it
+       replaced in no chain
+   * - ECO filler check
+     - a copy of the final DEF with ``FILLER_0_16`` moved by one site
+     - fail: ``start filler FILLER_0_16 moved or went without a new cell
+       over it``
+   * - strict antenna report
+     - a test layout with Metal1 ratios of 300 and 210
+     - fail on the first, pass on a copy with the second alone
+
+Release 1.0
+-----------
+
 These are the targets that the sign-off command does not measure. Each is
 a script of the project, run by ``make own-checks`` on the layout of commit
 cab9ace (run own2), and each was made to fail once on a broken input.
@@ -206,3 +274,10 @@ Limits of these checks
   while the sign-off command scales the capacitance by 1.12 and 0.88.
   A bank clock moved to a late tap could not be shown failing, since a
   rewired layout can't be extracted without routing it again.
+- The spare reach is the Manhattan distance between cell centres, not the
+  length of a routed detour, which can be longer around the banks. The
+  floorplan check does not judge which spare kinds a register's nearest
+  island lacks, since every island holds the same mix.
+- The ECO filler check compares names, masters and places of fillers; it
+  does not judge the new fillers, which the sign-off's drc and grid checks
+  see in the GDS and the DEF.

@@ -109,3 +109,44 @@ ideal clocks.
      - 0
      - 0.975
      - :doc:`signoff`
+   * - ECO of release 1.1, whole sign-off with ``--release`` (eco1)
+     - 639f876
+     - ECO on the 1.0 layout, GDS, sign-off
+     - +1.279 (extracted)
+     - 0.000
+     - +0.072 (fast, extracted)
+     - 0
+     - 0
+     - 0.988
+     - :doc:`eco`
+   * - recorded sign-off of release 1.1 (rec3)
+     - f780e6a
+     - sign-off with ``--record``
+     - +1.279 (extracted)
+     - 0.000
+     - +0.072 (fast, extracted)
+     - 0
+     - 0
+     - 0.988
+     - :doc:`eco`
+   * - first release sign-off of release 1.1, clean checkout (rel3)
+     - 213110b
+     - 1.0 rebuild, ECO, GDS, sign-off with ``--release``, own checks;
+       opening the views failed
+     - +1.279 (extracted)
+     - 0.000
+     - +0.072 (fast, extracted)
+     - 0
+     - 0
+     - 0.988
+     - :doc:`signoff`
+   * - release sign-off of release 1.1, clean checkout (rel4)
+     - 21923db
+     - 1.0 rebuild, ECO, GDS, sign-off with ``--release``, own checks, views
+     - +1.279 (extracted)
+     - 0.000
+     - +0.072 (fast, extracted)
+     - 0
+     - 0
+     - 0.988
+     - :doc:`signoff`

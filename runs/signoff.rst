@@ -1,6 +1,52 @@
 Whole sign-off
 ==============
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the layout of release 1.0 (``runs/eco.rst``).
+Four whole runs read its layout, which every build made the same, DEF
+byte for byte:
+
+- eco1, with ``--release``, on the working tree of commit 639f876. It
+  failed three faults and the record, and each was mended
+  (``runs/eco.rst``).
+- rec3, the recorded run, with ``--record``, on commit f780e6a: SIGNOFF
+  PASS, 31 checks passed and 16 faults caught. It wrote
+  ``runs/signoff.csv``, which gained ``bench_revision`` and the new area,
+  slack, power and wire figures.
+- rel3, the first release run: a clean checkout of commit 213110b with an
+  empty ``build/``, ``make signoff SIGNOFF_FLAGS=--release``, which
+  rebuilt release 1.0, ran the ECO and the GDS, the whole sign-off with
+  all 18 faults and the comparison with the record, and then the own
+  checks. It ended in SIGNOFF PASS (32 checks passed) and every own check
+  passed, but ``make views-open`` then failed: the SPEF check took the
+  624 open outputs of the spare cells and the three unloaded revision tie
+  cells, which have no wire, for drivers that the SPEF missed. The check
+  now counts outputs without a load apart, and still fails a SPEF that
+  misses one loaded net.
+- rel4, the release run of release 1.1: a clean checkout of commit
+  21923db, which holds that change alone, run as rel3 and followed by
+  ``make views views-open``.
+
+Run rel4 ended in SIGNOFF PASS with the release bars: 32 checks passed,
+18 of 18 faults caught, the record compared within its tolerance, and
+``rebuilt`` and ``levels`` not applicable. The own checks passed after it
+and ``make views views-open`` built and opened every view. Its last
+lines:
+
+.. code-block:: text
+
+   PASS  faults       18 of 18 items passed, 662 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_lanes=8 bench_revision=1 bench_search_cycles=4.5472e+05 bench_bist_cycles=42265 synth_cells=44849 die_area_um2=1.9146e+07 core_area_um2=1.3137e+07 cell_area_um2=9.8793e+05 wire_length_um=4.348e+06 power_mw=49.931 period_ns=11.428 setup_slack_ns=1.2791 hold_slack_ns=0.072296 timed_endpoints=85738 exceptions=25 excepted_endpoints=20638 max_delays_ns=11.428 search_cycles_at_16_lanes=2.2736e+05
+   SIGNOFF PASS pyrite: 32 passed; not applicable: rebuilt, levels
+
+The figures of release 1.1 against release 1.0 are in ``runs/eco.rst``.
+
+Release 1.0
+-----------
+
 The sign-off command ran in full on the routed layout and its GDS with
 seal ring and fill, in the ``func``, ``shift`` and ``bist`` modes at the
 slow, typical and fast corners. Three runs decided the closure:

@@ -7,6 +7,20 @@ the tool that will read it (``make views-open``). From an empty folder
 ``make views`` took 1 min 23 s and ``make views-open`` 2 min 14 s, each
 session on 4 threads.
 
+Release 1.1
+-----------
+
+After the release run rel4 (commit 21923db), ``make views`` and ``make
+views-open`` built and opened every view of release 1.1 from its clean
+checkout. Each timing session read 627 outputs that drive no load and
+have no wire: the 624 open outputs of the spare cells and the unloaded
+revision tie cells ``u_rev0_lo``, ``u_rev1_hi`` and ``u_rev2_hi``. The
+check counts them apart, since the first release run rel3 failed on them.
+On a copy of the typical SPEF without one loaded net it still failed
+(``leaves 1 inner drivers ... u_core\/u_bank_c0\/u_macro/A_DOUT[34]``).
+The slacks read from the views equal the sign-off's: ``func`` setup
++1.279 ns at the slow corner, hold +0.072 ns at the fast corner.
+
 Cause and fix
 -------------
 
