@@ -3,10 +3,6 @@ FULL := build/full
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
-# Release 1.2: the RTL and benches with the ECO's patch, its synthesis and its layout.
-REV2 = build/rev2
-REV2_DESIGN = eco/design.json
-REV2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REV2_DESIGN)"))["files"]))')
 
 empty :=
 space := $(empty) $(empty)
@@ -38,7 +34,7 @@ $(FULL)/scan.sum: $(FULL)/macros.odb flow/kit.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
 $(FULL)/pdn.sum: $(FULL)/scan.odb flow/kit.tcl flow/pdn.tcl FORCE
 	$(stamp)
-$(FULL)/place.sum: $(FULL)/pdn.odb flow/kit.tcl flow/place.tcl $(SDC_FILES) FORCE
+$(FULL)/place.sum: $(FULL)/pdn.odb flow/kit.tcl flow/place.tcl scripts/spare_plan.py $(SDC_FILES) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -107,15 +103,13 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) rev2-src
-	signoff run signoff/pyrite_rev2.toml --only design,bench --out build/signoff/rev2.ci
-	$(MAKE) unit-benches2
+	$(MAKE) unit-benches
 
 clean:
 	rm -rf $(BUILD)
 
 # BACK END
-.PHONY: stitch cts route finish full-gds gds layout-image rel10 eco
+.PHONY: stitch cts route finish full-gds gds layout-image
 
 $(FULL)/stitch.sum: $(FULL)/place.odb flow/kit.tcl flow/stitch.tcl $(SDC_FILES) FORCE
 	$(stamp)
@@ -174,157 +168,52 @@ full-gds: $(FULL)/final/pyr_chip.gds
 gds: $(LAYOUT_DIR)/final/pyr_chip.gds
 layout-image: $(LAYOUT_DIR)/reports/layout.png
 
-# RELEASE 1.0
-# Release 1.1 is an ECO on the routed layout of release 1.0, which is made again from its own commit in a folder of
-# its own and must come out byte for byte as recorded (runs/eco.rst). A checkout without that commit in its history
-# can't build release 1.1.
-REL10_COMMIT := 741c959
+# RELEASES 1.0 TO 1.2
+# Releases 1.1 and 1.2 are ECOs on the layout of release 1.0. Release 1.2's own tree, unpacked from its commit,
+# rebuilds 1.0 and 1.1 inside itself and checks both DEFs against their recorded sha256 before it builds 1.2, so one
+# rebuild covers all three. A tree unpacked by git archive has no repository of its own, so the rebuild is given
+# this one. A checkout without the release commits in its history can't build them.
+REL12_COMMIT := 8fcacdf
 REL10_DEF_SHA256 := 27a08dd12b8acccc2485bb794ac0c5cdcaf71faa24a31504f1094272ce163136
-REL10 := build/rel10
-REL10_FLOW := $(REL10)/tree/build/flow
+REL11_DEF_SHA256 := 8761f3fa052161daf99e7e8483be3ac074250922cb27f83d167443bbbe23cc76
+REL12_DEF_SHA256 := 85da8faa73aacba2641172d8d6e357e433d9399cf3e60c40b8788a3cea3ece77
+REL12 := build/rel12
+REL12_TREE := $(REL12)/tree
+# Inside release 1.2's tree: the layouts of 1.0 (built from commit 741c959), 1.1 and 1.2.
+REL10_FLOW := $(REL12_TREE)/build/rel10/tree/build/flow
+REL11_FLOW := $(REL12_TREE)/build/flow
+REL12_FLOW := $(REL12_TREE)/build/rev2
+GIT_REPOSITORY := $(abspath $(shell git rev-parse --git-dir 2>/dev/null))
 
-$(REL10)/release.sum: FORCE
-	@mkdir -p $(REL10)
-	@echo "$(REL10_COMMIT) $(REL10_DEF_SHA256)" > $@.new
+$(REL12)/release.sum: FORCE
+	@mkdir -p $(REL12)
+	@echo "$(REL12_COMMIT)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The make flags of this call, such as -o for a fault's built inputs, are kept from the rebuild.
-$(REL10_FLOW)/final/pyr_chip.def $(REL10_FLOW)/final/pyr_chip.odb $(REL10_FLOW)/final/pyr_chip.v \
-		$(REL10_FLOW)/stitch.odb $(REL10_FLOW)/reports/chains.txt &: $(REL10)/release.sum
-	rm -rf $(REL10)/tree
-	mkdir -p $(REL10)/tree
-	git archive $(REL10_COMMIT) | tar -x -C $(REL10)/tree
-	MAKEFLAGS= $(MAKE) -C $(REL10)/tree finish > $(REL10)/build.log 2>&1 || (tail -30 $(REL10)/build.log; false)
-	echo "$(REL10_DEF_SHA256)  $(REL10_FLOW)/final/pyr_chip.def" | sha256sum --check --strict \
-		|| (echo "release 1.0: FAIL the rebuilt DEF differs from the recorded one"; false)
+$(REL12_FLOW)/final/pyr_chip.def $(REL11_FLOW)/final/pyr_chip.def $(REL10_FLOW)/final/pyr_chip.def &: $(REL12)/release.sum
+	@test -d "$(GIT_REPOSITORY)" || (echo "releases 1.0 to 1.2: FAIL no repository holds commit $(REL12_COMMIT)"; false)
+	rm -rf $(REL12_TREE)
+	mkdir -p $(REL12_TREE)
+	git --git-dir=$(GIT_REPOSITORY) archive $(REL12_COMMIT) | tar -x -C $(REL12_TREE)
+	GIT_DIR=$(GIT_REPOSITORY) MAKEFLAGS= $(MAKE) -C $(REL12_TREE) rel11 eco2 > $(REL12)/build.log 2>&1 \
+		|| (tail -30 $(REL12)/build.log; false)
 
+# Each target checks its release's final DEF against the recorded sha256, on every call.
+.PHONY: rel10 rel11 rel12
+define release_check
+	echo "$(2)  $(3)" | sha256sum --check --strict || (echo "release $(1): FAIL the rebuilt DEF differs from the recorded one"; false)
+endef
 rel10: $(REL10_FLOW)/final/pyr_chip.def
-
-# ECO
-# The new RTL's synthesis gives the changed registers' cones, and the spare plan the islands. The layout script
-# writes the signed-off files from the release 1.0 layout.
-ECO = $(BUILD)/eco
-ECO_ISLANDS = 48
-# Largest distance from a register to a spare flop and gate, derived in the specification, section Spare cells.
-ECO_REACH_UM = 280
-
-$(BUILD)/eco.sum: $(REL10_FLOW)/final/pyr_chip.def $(BUILD)/synth/pyr_chip.v flow/corners.tcl flow/eco.tcl \
-		scripts/eco_patch.py scripts/spare_plan.py scripts/frozen_except.py FORCE
-	$(stamp)
-
-$(BUILD)/final/pyr_chip.def $(BUILD)/final/pyr_chip.odb $(BUILD)/final/pyr_chip.v $(BUILD)/final/fill.args \
-		$(BUILD)/final/sealring.args $(BUILD)/stitch.odb $(BUILD)/reports/chains.txt &: $(BUILD)/eco.sum
-	rm -rf $(ECO) $(BUILD)/final
-	mkdir -p $(ECO) $(BUILD)/final $(BUILD)/reports $(BUILD)/logs
-	python3 scripts/eco_patch.py --synth $(BUILD)/synth/pyr_chip.v --layout $(REL10_FLOW)/final/pyr_chip.v \
-		--def $(REL10_FLOW)/final/pyr_chip.def --changed-by 'u_rev*' --out $(ECO)/patch.tcl --report $(ECO)/patch.tsv
-	python3 scripts/spare_plan.py --def $(REL10_FLOW)/final/pyr_chip.def --islands $(ECO_ISLANDS) \
-		--reach $(ECO_REACH_UM) --out $(ECO)/spares.tcl --report $(ECO)/spares.rpt
-	ECO_START=$(REL10_FLOW)/final/pyr_chip.odb ECO_BUILD=$(ECO) ECO_OUT=$(BUILD)/final $(LAYOUT) flow/eco.tcl \
-		> $(BUILD)/logs/eco.log 2>&1 || (tail -30 $(BUILD)/logs/eco.log; false)
-	cp $(REL10_FLOW)/final/fill.args $(REL10_FLOW)/final/sealring.args $(BUILD)/final/
-	cp $(REL10_FLOW)/stitch.odb $(BUILD)/stitch.odb
-	cp $(REL10_FLOW)/reports/chains.txt $(BUILD)/reports/chains.txt
-	python3 scripts/frozen_except.py --removed $(ECO)/removed.txt --config signoff/pyrite.toml \
-		--fillers $(ECO)/removed_fillers.txt --start-def $(REL10_FLOW)/final/pyr_chip.def --final-def $(BUILD)/final/pyr_chip.def
-	cat $(ECO)/eco.rpt
-
-eco: $(BUILD)/final/pyr_chip.def
-
-# RELEASE 1.1
-# Release 1.1 stays buildable, and its rebuilt DEF must hash as recorded (runs/eco.rst).
-REL11_DEF_SHA256 := 8761f3fa052161daf99e7e8483be3ac074250922cb27f83d167443bbbe23cc76
-.PHONY: rel11 rev2-src synth2 eco2 equiv2 masks eco-image eco-nets signoff-rel11
-rel11: $(BUILD)/final/pyr_chip.def
-	echo "$(REL11_DEF_SHA256)  $<" | sha256sum --check --strict \
-		|| (echo "release 1.1: FAIL the rebuilt DEF differs from the recorded one"; false)
-
-# RELEASE 1.2
-# Release 1.2 changes metal alone on the layout of release 1.1. Its RTL and benches are the project's with
-# eco/rev2.patch applied, in a copy that is made again whenever either changes.
-REV2_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh tests/*/*.sv tests/*/*.sh tests/*/*.py tests/cases/*))
-
-$(REV2)/src.sum: $(REV2_SOURCES) eco/rev2.patch FORCE
-	$(stamp)
-$(REV2)/src/applied: $(REV2)/src.sum
-	rm -rf $(REV2)/src
-	mkdir -p $(REV2)/src
-	cp -r rtl tb tests $(REV2)/src/
-	patch -d $(REV2)/src -p1 --no-backup-if-mismatch --quiet < eco/rev2.patch
-	touch $@
-$(REV2_RTL_FILES): $(REV2)/src/applied ;
-rev2-src: $(REV2)/src/applied
-
-$(REV2)/synth.sum: $(REV2_RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
-	$(stamp)
-$(REV2)/synth/pyr_chip.v: $(REV2)/synth.sum
-	rm -rf $(REV2)/synth
-	mkdir -p $(REV2)/synth
-	$(SYNTHESIZE) $(REV2)/synth $(REV2_RTL_FILES) > $(REV2)/synth.log 2>&1 || (tail -20 $(REV2)/synth.log; false)
-	grep -E '^(cells|registers|area|worst slack)' $(REV2)/synth.log
-synth2: $(REV2)/synth/pyr_chip.v
-
-# The reconnection table names every pin that moves; the layout script routes the touched nets again and fails
-# on any cell added, removed, moved or resized.
-$(REV2)/eco.sum: $(BUILD)/final/pyr_chip.def $(BUILD)/final/pyr_chip.odb eco/rev2_connect.tsv flow/corners.tcl \
-		flow/eco_metal.tcl FORCE
-	$(stamp)
-$(REV2)/final/pyr_chip.def $(REV2)/final/pyr_chip.odb $(REV2)/final/pyr_chip.v $(REV2)/final/fill.args \
-		$(REV2)/final/sealring.args $(REV2)/stitch.odb $(REV2)/reports/chains.txt $(REV2)/eco/used_spares.txt &: \
-		$(REV2)/eco.sum
-	echo "$(REL11_DEF_SHA256)  $(BUILD)/final/pyr_chip.def" | sha256sum --check --strict \
-		|| (echo "release 1.1: FAIL the start DEF differs from the recorded one"; false)
-	rm -rf $(REV2)/eco $(REV2)/final
-	mkdir -p $(REV2)/eco $(REV2)/final $(REV2)/reports $(REV2)/logs
-	ECO_START=$(BUILD)/final/pyr_chip.odb ECO_CONNECT=eco/rev2_connect.tsv ECO_BUILD=$(REV2)/eco ECO_OUT=$(REV2)/final \
-		$(LAYOUT) flow/eco_metal.tcl > $(REV2)/logs/eco.log 2>&1 || (tail -30 $(REV2)/logs/eco.log; false)
-	cp $(BUILD)/final/fill.args $(BUILD)/final/sealring.args $(REV2)/final/
-	cp $(BUILD)/stitch.odb $(REV2)/stitch.odb
-	cp $(BUILD)/reports/chains.txt $(REV2)/reports/chains.txt
-	cat $(REV2)/eco/eco.rpt
-eco2: $(REV2)/final/pyr_chip.def
-
-# Every GDS layer of release 1.1 against release 1.2; a base layer that differs fails.
-$(REV2)/reports/masks.rst: $(BUILD)/final/pyr_chip.gds $(REV2)/final/pyr_chip.gds scripts/gds_xor.py
-	@mkdir -p $(REV2)/reports
-	$(PYTHON_EXE) scripts/gds_xor.py --old $(BUILD)/final/pyr_chip.gds --new $(REV2)/final/pyr_chip.gds --top pyr_chip \
-		--map $(PLATFORM)/sg13g2.map --out $@.new --threads 4 && mv $@.new $@
-masks: $(REV2)/reports/masks.rst
-
-# Each rewired net of release 1.2 against release 1.1: wire, reach, added delay and slack. The timing of each
-# layout is read at one corner a session.
-ECO_NETS = $(REV2)/nets
-$(ECO_NETS)/nets_rev2.txt $(ECO_NETS)/nets_rev1.txt &: eco/rev2_connect.tsv
-	@mkdir -p $(ECO_NETS)
-	awk -F'\t' 'NR > 1 && $$3 !~ /_tie_/ {print $$3}' $< | sort -u > $(ECO_NETS)/nets_rev2.txt
-	grep -v '^eco2_' $(ECO_NETS)/nets_rev2.txt > $(ECO_NETS)/nets_rev1.txt
-$(ECO_NETS)/rev2_%.tsv: $(REV2)/final/pyr_chip.def $(ECO_NETS)/nets_rev2.txt scripts/eco_nets.tcl
-	ECO_NETS_CORNER=$* ECO_NETS_DEF=$< ECO_NETS_LIST=$(ECO_NETS)/nets_rev2.txt ECO_NETS_OUT=$@ \
-		openroad -no_init -exit scripts/eco_nets.tcl > $(ECO_NETS)/rev2_$*.log 2>&1 || (tail $(ECO_NETS)/rev2_$*.log; false)
-$(ECO_NETS)/rev1_%.tsv: $(BUILD)/final/pyr_chip.def $(ECO_NETS)/nets_rev1.txt scripts/eco_nets.tcl
-	ECO_NETS_CORNER=$* ECO_NETS_DEF=$< ECO_NETS_LIST=$(ECO_NETS)/nets_rev1.txt ECO_NETS_OUT=$@ \
-		openroad -no_init -exit scripts/eco_nets.tcl > $(ECO_NETS)/rev1_$*.log 2>&1 || (tail $(ECO_NETS)/rev1_$*.log; false)
-$(REV2)/reports/eco_nets.rst: $(addprefix $(ECO_NETS)/,rev1_slow.tsv rev1_fast.tsv rev2_slow.tsv rev2_fast.tsv) \
-		eco/rev2_connect.tsv scripts/eco_table.py
-	@mkdir -p $(REV2)/reports
-	python3 scripts/eco_table.py --connect eco/rev2_connect.tsv --old-def $(BUILD)/final/pyr_chip.def \
-		--new-def $(REV2)/final/pyr_chip.def --old-timing $(ECO_NETS)/rev1_slow.tsv $(ECO_NETS)/rev1_fast.tsv \
-		--new-timing $(ECO_NETS)/rev2_slow.tsv $(ECO_NETS)/rev2_fast.tsv --reach $(ECO_REACH_UM) --out $@.new && mv $@.new $@
-eco-nets: $(REV2)/reports/eco_nets.rst
-
-# The ECO area, with the spares used and the rewired nets.
-$(REV2)/reports/eco.png: $(REV2)/final/pyr_chip.def $(REV2)/eco/used_spares.txt flow/eco_image.tcl
-	awk -F'\t' 'NR > 1 {print $$1}' eco/rev2_connect.tsv | sort -u > $(REV2)/eco/image_cells.txt
-	awk -F'\t' 'NR > 1 && $$3 !~ /_tie_/ {print $$3}' eco/rev2_connect.tsv | sort -u > $(REV2)/eco/image_nets.txt
-	ECO_IMAGE_DEF=$< ECO_IMAGE_CELLS=$(REV2)/eco/image_cells.txt ECO_IMAGE_NETS=$(REV2)/eco/image_nets.txt \
-		ECO_IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_image.tcl \
-		> $(REV2)/logs/eco_image.log 2>&1 || (tail $(REV2)/logs/eco_image.log; false)
-eco-image: $(REV2)/reports/eco.png
+	$(call release_check,1.0,$(REL10_DEF_SHA256),$<)
+rel11: $(REL11_FLOW)/final/pyr_chip.def
+	$(call release_check,1.1,$(REL11_DEF_SHA256),$<)
+rel12: $(REL12_FLOW)/final/pyr_chip.def rel10 rel11
+	$(call release_check,1.2,$(REL12_DEF_SHA256),$<)
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure, each judged by a script of the project. LAYOUT_DIR names the
-# layout that they read, release 1.1 unless given; DESIGN_FILE and SOURCE_TREE name the RTL and benches.
-LAYOUT_DIR = $(BUILD)
+# layout that they read, the full flow's unless given; DESIGN_FILE and SOURCE_TREE name the RTL and benches.
+LAYOUT_DIR = $(FULL)
 DESIGN_FILE = design.json
 SOURCE_TREE = .
 .PHONY: own-checks scan-shift scan-capture sim-checks sim-checks-netlist check-floorplan-final check-reserved \
@@ -347,8 +236,8 @@ sim-checks-netlist: $(LAYOUT_DIR)/final/pyr_chip.v
 	$(SIM_CHECKS) reset --netlist $(LAYOUT_DIR)/final/pyr_chip.v
 
 # Clock skew and insertion delay by domain, and the bank clock lead, at the slow and the fast corner.
-CLOCK_REPORT = $(if $(filter $(BUILD),$(LAYOUT_DIR)),build/clock_report,$(LAYOUT_DIR)/clock_report)
-# CLOCK_LAYOUT names another layout, such as the full flow's build/full/final/pyr_chip.def.
+CLOCK_REPORT = $(LAYOUT_DIR)/clock_report
+# CLOCK_LAYOUT names another layout, such as a rebuilt release's.
 CLOCK_LAYOUT = $(LAYOUT_DIR)/final/pyr_chip.def
 clock-report: $(CLOCK_LAYOUT)
 	@mkdir -p $(CLOCK_REPORT)
@@ -365,12 +254,12 @@ $(CLOCK_REPORT)/stitch.def: $(LAYOUT_DIR)/stitch.odb
 	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(CLOCK_REPORT)/stitch_def.tcl
 	$(LAYOUT) $(CLOCK_REPORT)/stitch_def.tcl > $(CLOCK_REPORT)/stitch_def.log 2>&1 || (tail $(CLOCK_REPORT)/stitch_def.log; false)
 
-# Spares that an ECO put to use are design cells there, listed in USED_SPARES.
-USED_SPARES = $(wildcard $(LAYOUT_DIR)/eco/used_spares.txt)
+# Largest distance from a register to a spare flop and gate, derived in the specification, section Spare cells.
+SPARE_REACH_UM = 280
 check-floorplan-final: $(CLOCK_REPORT)/stitch.def $(LAYOUT_DIR)/final/pyr_chip.def $(LAYOUT_DIR)/reports/chains.txt
 	python3 scripts/check_floorplan.py --def $(CLOCK_REPORT)/stitch.def --stage stitch --chains $(LAYOUT_DIR)/reports/chains.txt
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final/pyr_chip.def --stage final \
-		--chains $(LAYOUT_DIR)/reports/chains.txt --spare-reach $(ECO_REACH_UM) $(addprefix --used-spares ,$(USED_SPARES))
+		--chains $(LAYOUT_DIR)/reports/chains.txt --spare-reach $(SPARE_REACH_UM)
 
 # Every shape on Metal1 to Metal5 inside the reserved square, in the routed DEF and in the final GDS.
 check-reserved: $(LAYOUT_DIR)/final/pyr_chip.def $(LAYOUT_DIR)/final/pyr_chip.gds
@@ -388,31 +277,26 @@ skew-budget: $(FULL)/place.def
 own-checks: scan-shift scan-capture sim-checks sim-checks-netlist check-floorplan-final check-reserved clock-report
 
 # SIGN-OFF
-# Everything from a clean checkout: releases 1.0, 1.1 and 1.2 rebuilt, the whole sign-off of release 1.2, then the
-# project's own checks on its layout. SIGNOFF_FLAGS passes --release or --record to the sign-off run.
+# Everything from a clean checkout: release 2.0 from its RTL, releases 1.0 to 1.2 rebuilt for the frozen pins and
+# pad order, the whole sign-off, then the project's own checks and the unit benches. SIGNOFF_FLAGS passes --release
+# or --record to the sign-off run.
 SIGNOFF_FLAGS ?=
-REV2_CHECKS = LAYOUT_DIR=$(REV2) DESIGN_FILE=$(REV2_DESIGN) SOURCE_TREE=$(REV2)/src
-# The release 1.0 rebuild serves the fault that builds its clock tree again without the bank lead.
-signoff: rel11 $(REV2)/final/pyr_chip.gds $(REV2)/reports/layout.png $(REV2)/reports/eco.png $(REV2)/reports/masks.rst \
-		$(REV2)/reports/eco_nets.rst \
-		$(REV2)/synth/pyr_chip.v $(REV2_EQUIV)/pass $(REL10_FLOW)/stitch.odb
-	signoff run signoff/pyrite_rev2.toml $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks $(REV2_CHECKS)
-	$(MAKE) unit-benches2
-
-# Release 1.1 as it was signed off.
-signoff-rel11: rel11 $(BUILD)/final/pyr_chip.gds $(BUILD)/reports/layout.png $(REL10_FLOW)/stitch.odb
+signoff: rel12 $(FULL)/final/pyr_chip.gds $(FULL)/reports/layout.png $(BUILD)/synth/pyr_chip.v
 	signoff run signoff/pyrite.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) unit-benches
 
 # UNIT BENCHES
-# The control units' benches of release 1.2, on its patched copy.
-.PHONY: unit-benches2
-unit-benches2: $(REV2)/src/applied
-	RTL_DIR=$(abspath $(REV2)/src/rtl) BUILD_DIR=$(abspath $(REV2)/control) bash $(REV2)/src/tests/control/run.sh
+.PHONY: unit-benches
+UNIT_BENCHES = control corr learn video
+unit-benches:
+	@status=0; for unit in $(UNIT_BENCHES); do \
+		echo "unit benches: $$unit"; \
+		BUILD_DIR=$(abspath build/units/$$unit) bash tests/$$unit/run.sh || status=1; \
+	done; exit $$status
 
 # HAND-OFF VIEWS
-# Every view is made from the signed-off layout in build/flow/final and the committed constraints. The layout's
+# Every view is made from the signed-off layout in build/full/final and the committed constraints. The layout's
 # files are named by their full path, which no rule of the flow matches, so that a view never rebuilds the layout.
 .PHONY: views views-open
 VIEWS = $(LAYOUT_DIR)/views
@@ -485,7 +369,7 @@ views-open:
 # The kit's antenna deck passes a gate whose driver joins it only on a higher metal. This copy, made at run time,
 # counts every diffusion as no diode, so that such gates show. A ratio up to 220 against the limit of 200 stands.
 # The deck writes a relative report path from the input's folder, so both paths are absolute.
-ANTENNA = $(if $(filter $(BUILD),$(LAYOUT_DIR)),build/antenna,$(LAYOUT_DIR)/antenna)
+ANTENNA = $(LAYOUT_DIR)/antenna
 KIT_DRC = $(KIT_KLAYOUT)/tech/drc/rule_decks
 $(ANTENNA)/antenna.lyrdb: $(LAYOUT_DIR)/final/pyr_chip.gds
 	@mkdir -p $(ANTENNA)
@@ -503,11 +387,11 @@ antenna-strict: $(ANTENNA)/antenna.lyrdb
 # SPARE ISLANDS
 # The island table in the integration notes is generated from the routed DEF.
 .PHONY: spare-list
-spare-list: $(BUILD)/final/pyr_chip.def scripts/spare_list.py
-	python3 scripts/spare_list.py --def $(BUILD)/final/pyr_chip.def --out doc/spare_islands.rst
+spare-list: $(FULL)/final/pyr_chip.def scripts/spare_list.py
+	python3 scripts/spare_list.py --def $(FULL)/final/pyr_chip.def --out doc/spare_islands.rst
 
 # BOND MAP
 # The pad list in the integration notes is generated from the pad table and the routed DEF.
 .PHONY: bond-map antenna-strict
-bond-map: $(BUILD)/final/pyr_chip.def flow/pads.tsv scripts/pad_list.py
-	python3 scripts/pad_list.py --pads flow/pads.tsv --def $(BUILD)/final/pyr_chip.def --out doc/bond_map.rst
+bond-map: $(FULL)/final/pyr_chip.def flow/pads.tsv scripts/pad_list.py
+	python3 scripts/pad_list.py --pads flow/pads.tsv --def $(FULL)/final/pyr_chip.def --out doc/bond_map.rst

@@ -171,10 +171,12 @@ module pyr_seq (
                     end
                 end
 
+                // A cycle that waits for its frame start has not started: freeze drops it like a cleared
+                // learn_en, and the next one is armed once freeze falls. A capture under way goes on.
                 CAPTURE_ARMED, CAPTURE: begin
                     if (capture_done) begin
                         state_next = SEARCH_ENABLE;
-                    end else if (!learn_en) begin
+                    end else if (!learn_en || (freeze && (state_q == CAPTURE_ARMED))) begin
                         state_next = IDLE;
                         drop_capture = 1'b1;
                     end else if (frame_start) begin
@@ -189,8 +191,10 @@ module pyr_seq (
                         state_next = DECIDE;
                     end
                 end
+                // Once learn_en is clear no later step starts: a search, an accumulation or a solve under
+                // way ends its step, and the sequencer then waits in IDLE.
                 DECIDE: begin
-                    if (last_code_q == 2'd0) begin
+                    if ((last_code_q == 2'd0) && learn_en) begin
                         state_next = ACCUM_START;
                     end else begin
                         state_next = IDLE;
@@ -200,7 +204,7 @@ module pyr_seq (
                 ACCUM_START: state_next = ACCUM;
                 ACCUM: begin
                     if (accum_done) begin
-                        if (band_count_inc >= nframes_q) begin
+                        if ((band_count_inc >= nframes_q) && learn_en) begin
                             state_next = SOLVE_ENABLE;
                         end else begin
                             state_next = IDLE;
@@ -212,7 +216,7 @@ module pyr_seq (
                 SOLVE_START:  state_next = SOLVE;
                 SOLVE: begin
                     if (solver_done) begin
-                        if ((band_q == LAST_BAND) && norm_en) begin
+                        if ((band_q == LAST_BAND) && norm_en && learn_en) begin
                             state_next = NORM_START;
                         end else begin
                             state_next = IDLE;

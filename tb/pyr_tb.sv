@@ -73,7 +73,7 @@ module pyr_tb;
     localparam bit [6:0] REG_BIST_MAP = 7'h19;
 
     localparam logic [7:0] ID_CODE = 8'h50;
-    localparam logic [2:0] REVISION = 3'd1;
+    localparam logic [2:0] REVISION = 3'd2;
 
     localparam logic [15:0] CTRL_LEARN = 16'h0001;
     localparam logic [15:0] CTRL_FREEZE = 16'h0002;
@@ -90,7 +90,9 @@ module pyr_tb;
 
     localparam int PHASE_INIT = 0;
     localparam int PHASE_WAIT = 1;
+    localparam int PHASE_CAPTURE = 2;
     localparam int PHASE_SEARCH = 3;
+    localparam int PHASE_ACCUM = 4;
     localparam int PHASE_SOLVE = 5;
     localparam int PHASE_BIST = 8;
 
@@ -1619,6 +1621,279 @@ module pyr_tb;
         expect_no_errors("SPI write cases");
     endtask
 
+    // LEARNING CONTROL
+    // The freeze cases start from a soft reset with N = 2, so that they find band 0 and count 0 whatever
+    // the case before left behind. The learn_en cases go on from band 0 at count 1, where the case
+    // before normally leaves it.
+    task automatic control_start(input string what);
+        video_repeat = 1'b0;
+        video_hold = 1'b0;
+        wait_camera_idle({what, ": video stopped"});
+        wait_output_drained({what, ": video stopped"});
+        video_hold = 1'b1;
+        freeze = 1'b0;
+        soft_reset_with_nframes(2);
+        reg_write(REG_STATUS, CYCLE_DECIDED | BAND_SOLVED);
+        band_frames = 2;
+        expected_band = 0;
+        expected_count = 0;
+    endtask
+
+    // Reads STATE until the camera has started frame `frames_until` and the time `end_time` has passed. Each
+    // read must show phase 1, band 0 and the count `count_held`; each kind of miss is reported once. A step
+    // that should not have run is followed for up to 15 ms until phase 1 returns, so that the status bits,
+    // count and coefficients it leaves are judged after it.
+    task automatic watch_waiting(input int count_held, input int frames_until, input real end_time, input string what);
+        int  phase = -1;
+        int  band;
+        int  count;
+        int  code;
+        bit  initializing;
+        bit  moved = 1'b0;
+        bit  counted = 1'b0;
+        real deadline = 0.0;
+
+        while (frames_sent < frames_until || $realtime < end_time
+                || (moved && phase != PHASE_WAIT && $realtime < deadline)) begin
+            read_state(phase, band, count, code, initializing);
+            if (phase != PHASE_WAIT && !moved) begin
+                moved = 1'b1;
+                deadline = $realtime + 15.0e6;
+                fail($sformatf("%s: STATE phase %0d, expected 1", what, phase));
+            end
+            if ((band != 0 || count != count_held) && !counted) begin
+                counted = 1'b1;
+                fail($sformatf("%s: STATE band %0d count %0d, expected band 0 count %0d", what, band, count,
+                               count_held));
+            end
+        end
+    endtask
+
+    task automatic expect_flat_image(input string what);
+        for (int i = 0; i < LEARNING_PROBES; i++) begin
+            coef_check(FLAT_ROWS[i], FLAT_COLUMNS[i], what);
+        end
+    endtask
+
+    // With freeze low again the next pair is captured and searched as usual. The cycle is judged from the
+    // band and count that STATE shows before it, so that a miss under freeze is not reported twice. A
+    // cycle that never showed its capture is not judged further, for the same reason.
+    task automatic cycle_after_freeze(input string what);
+        int  phase = -1;
+        int  band;
+        int  count;
+        int  code;
+        bit  initializing;
+        bit  captured = 1'b0;
+        bit  searched = 1'b0;
+        real deadline;
+        string seen;
+
+        read_state(phase, band, count, code, initializing);
+        if (phase != PHASE_WAIT) begin
+            fail($sformatf("%s: STATE phase %0d once freeze fell, expected 1", what, phase));
+        end
+        expected_band = band;
+        expected_count = count;
+
+        // capture, then search
+        queue_frame(LEARNING_FRAME, 1'b0);
+        queue_frame(LEARNING_FRAME + 1, 1'b0);
+        video_hold = 1'b0;
+        deadline = $realtime + 12.0e6;
+        while (irq !== 1'b1 && $realtime < deadline) begin
+            read_state(phase, band, count, code, initializing);
+            if (phase == PHASE_CAPTURE) begin
+                captured = 1'b1;
+            end
+            if (phase == PHASE_SEARCH && captured) begin
+                searched = 1'b1;
+            end
+        end
+        video_hold = 1'b1;
+
+        if (!captured || !searched) begin
+            seen = captured ? "a capture but no search" : "no capture";
+            fail($sformatf("%s: after freeze fell the next cycle showed %s", what, seen));
+            return;
+        end
+        if (irq !== 1'b1) begin
+            fail($sformatf("%s: no cycle decision within 12 ms after freeze fell", what));
+            return;
+        end
+
+        // decision as in the case file
+        check_decision(learning_expect[0], learning_expect[1], learning_expect[2], learning_expect[3], what);
+        finish_cycle(int'(learning_expect[0]), LEARNING_SET, 1'b0, what);
+    endtask
+
+    task automatic frozen_while_armed(input bit by_register, input string what);
+        logic [15:0] status;
+        int          phase = -1;
+        int          band;
+        int          count;
+        int          code;
+        bit          initializing;
+
+        control_start(what);
+
+        // frames running, cycle armed in mid-frame
+        reg_write(REG_CTRL, CTRL_NORM);
+        rotation = '{LEARNING_FRAME + 2, LEARNING_FRAME, LEARNING_FRAME + 1};
+        video_repeat = 1'b1;
+        video_hold = 1'b0;
+        wait_row(10);
+        reg_write(REG_CTRL, CTRL_DEFAULT);
+        read_state(phase, band, count, code, initializing);
+        if (phase != PHASE_WAIT) begin
+            fail($sformatf("%s: STATE phase %0d once learn_en was set in mid-frame, expected 1", what, phase));
+        end
+
+        // freeze raised in phase 1
+        if (by_register) begin
+            reg_write(REG_CTRL, CTRL_DEFAULT | CTRL_FREEZE);
+        end else begin
+            freeze = 1'b1;
+        end
+
+        // three whole frames
+        watch_waiting(0, frames_sent + 4, 0.0, {what, ", under freeze"});
+        reg_read(REG_STATUS, status);
+        if ((status & (CYCLE_DECIDED | BAND_SOLVED)) != 0) begin
+            fail($sformatf("%s: STATUS 0x%04h after three frames under freeze", what, status));
+            reg_write(REG_STATUS, CYCLE_DECIDED | BAND_SOLVED);
+        end
+
+        // released between frames
+        video_repeat = 1'b0;
+        wait_camera_idle({what, ": last frame under freeze"});
+        if (by_register) begin
+            reg_write(REG_CTRL, CTRL_DEFAULT);
+        end else begin
+            freeze = 1'b0;
+        end
+        cycle_after_freeze({what, ", cycle after freeze"});
+    endtask
+
+    // After a miss in the case before, the band is restarted with a soft reset and one cycle, so that the
+    // checks of the next case still apply.
+    task automatic band_short_of_n(input string what);
+        int phase = -1;
+        int band;
+        int count;
+        int code;
+        bit initializing;
+
+        reg_write(REG_CTRL, CTRL_DEFAULT);
+        read_state(phase, band, count, code, initializing);
+        if (phase == PHASE_WAIT && band == 0 && count == band_frames - 1 && irq === 1'b0) begin
+            return;
+        end
+        note($sformatf("%s: band restarted from STATE phase %0d band %0d count %0d", what, phase, band, count));
+        control_start(what);
+        learning_cycle(LEARNING_FRAME, LEARNING_FRAME + 1, LEARNING_SET, 0, 1'b0, {what, ", first cycle"});
+    endtask
+
+    // This cycle brings the count to N, so a cycle that went on past its decision would accumulate and
+    // solve band 0.
+    task automatic learn_off_in_search(input string what);
+        logic [15:0] status;
+        int          phase = -1;
+        int          band;
+        int          count;
+        int          code;
+        bit          initializing;
+        real         deadline;
+
+        band_short_of_n(what);
+
+        // learn_en cleared in the search
+        queue_frame(LEARNING_FRAME + 1, 1'b0);
+        queue_frame(LEARNING_FRAME + 2, 1'b0);
+        video_hold = 1'b0;
+        deadline = $realtime + 4.0e6;
+        while (phase != PHASE_SEARCH && $realtime < deadline) begin
+            read_state(phase, band, count, code, initializing);
+        end
+        reg_write(REG_CTRL, CTRL_NORM);
+        read_state(phase, band, count, code, initializing);
+        if (phase != PHASE_SEARCH) begin
+            fail($sformatf("%s: STATE phase %0d once learn_en was cleared, expected the search (3)", what, phase));
+            return;
+        end
+
+        // decision made, then no later step
+        wait_irq({what, ": cycle decision"});
+        video_hold = 1'b1;
+        reg_read(REG_STATUS, status);
+        if (!status[0]) begin
+            fail($sformatf("%s: STATUS 0x%04h without cycle_decided", what, status));
+        end
+        watch_waiting(1, 0, $realtime + 1.0e6, {what, ", after the decision"});
+        reg_read(REG_STATUS, status);
+        if (status !== CYCLE_DECIDED) begin
+            fail($sformatf("%s: STATUS 0x%04h after the decision, expected cycle_decided alone", what, status));
+        end
+        check_decision(learning_expect[4], learning_expect[5], learning_expect[6], learning_expect[7], what);
+        expect_flat_image({what, ", coefficients"});
+        reg_write(REG_STATUS, CYCLE_DECIDED);
+    endtask
+
+    // The accumulation starts with the decision and takes about 44 us, so learn_en is cleared at once
+    // and the phase read back to prove that the write landed inside it.
+    task automatic learn_off_in_accumulation(input string what);
+        logic [15:0] status;
+        int          phase = -1;
+        int          band;
+        int          count;
+        int          code;
+        bit          initializing;
+        real         deadline;
+
+        band_short_of_n(what);
+
+        // learn_en cleared in the accumulation
+        capture_pair(LEARNING_FRAME + 1, LEARNING_FRAME + 2, what);
+        reg_write(REG_CTRL, CTRL_NORM);
+        read_state(phase, band, count, code, initializing);
+        if (phase != PHASE_ACCUM) begin
+            fail($sformatf("%s: STATE phase %0d once learn_en was cleared, expected the accumulation (4)",
+                           what, phase));
+            return;
+        end
+
+        // count at N, no solve
+        deadline = $realtime + 200000.0;
+        while (phase == PHASE_ACCUM && $realtime < deadline) begin
+            read_state(phase, band, count, code, initializing);
+        end
+        watch_waiting(2, 0, $realtime + 1.0e6, {what, ", after the accumulation"});
+        reg_read(REG_STATUS, status);
+        if (status !== CYCLE_DECIDED) begin
+            fail($sformatf("%s: STATUS 0x%04h after the accumulation, expected cycle_decided alone", what, status));
+        end
+        check_decision(learning_expect[4], learning_expect[5], learning_expect[6], learning_expect[7], what);
+        expect_flat_image({what, ", coefficients"});
+        reg_write(REG_STATUS, CYCLE_DECIDED);
+    endtask
+
+    task automatic run_learn_control();
+        start_chip();
+        reg_write(REG_IRQ_EN, CYCLE_DECIDED | BAND_SOLVED);
+        video_hold = 1'b1;
+
+        // cases
+        frozen_while_armed(1'b0, "freeze pad in phase 1");
+        frozen_while_armed(1'b1, "CTRL freeze in phase 1");
+        learn_off_in_search("learn_en cleared in the search");
+        learn_off_in_accumulation("learn_en cleared in the last accumulation");
+
+        // video left clean
+        wait_camera_idle("learning control end");
+        wait_output_drained("learning control end");
+        expect_no_errors("learning control");
+    endtask
+
     // RUN SELECTION
     real watchdog_us = 1.0;
 
@@ -1660,6 +1935,7 @@ module pyr_tb;
             "rejects": watchdog_us = 30000.0;
             "video": watchdog_us = 20000.0;
             "review": watchdog_us = 25000.0;
+            "learn_control": watchdog_us = 90000.0;
             default: watchdog_us = 1.0;
         endcase
 
@@ -1673,6 +1949,7 @@ module pyr_tb;
             "rejects": run_rejects();
             "video": run_video();
             "review": run_review();
+            "learn_control": run_learn_control();
             default: fail($sformatf("unknown run %s", test_name));
         endcase
         verdict();

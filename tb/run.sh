@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/tb
-runs=(workload correction bist bist_frozen resets learning rejects video review)
+runs=(workload correction bist bist_frozen resets learning rejects video review learn_control)
 period=11.428
 
 mkdir -p "$build"

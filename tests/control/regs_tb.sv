@@ -52,6 +52,7 @@ module regs_tb;
     logic [3:0]  bist_first = '0;
     logic        bist_first_valid = 1'b0;
     logic [11:0] bist_map = '0;
+    logic [2:0]  revision = 3'd2;
     logic        irq;
 
     pyr_regs #(.CORR_LANES(24)) u_regs (.*);
@@ -116,7 +117,7 @@ module regs_tb;
         rst_n = 1'b1;
 
         // RESET VALUES
-        expect_reg("ID", 7'h00, 16'h5018);
+        expect_reg("ID", 7'h00, 16'h5058);
         expect_reg("CTRL", 7'h01, 16'h0005);
         expect_reg("STATUS", 7'h02, 16'h0000);
         expect_reg("IRQ_EN", 7'h03, 16'h0000);
@@ -298,9 +299,9 @@ module regs_tb;
         expect_reg("IRQ_EN untouched", 7'h03, 16'h0010);
 
         // READ DATA HELD UNTIL THE NEXT READ
-        expect_reg("ID", 7'h00, 16'h5018);
+        expect_reg("ID", 7'h00, 16'h5058);
         repeat (5) @(negedge clk);
-        check("rd_data held", rd_data, 16'h5018);
+        check("rd_data held", rd_data, 16'h5058);
 
         if (errors != 0) begin
             $fatal(1, "regs_tb: %0d errors", errors);

@@ -276,6 +276,8 @@ module seq_tb;
     int corr_starts = 0;
     int solver_starts = 0;
     int capture_reqs = 0;
+    int capture_aborts = 0;
+    int frame_starts = 0;
     int decided = 0;
     int solved = 0;
     int accum_dones = 0;
@@ -328,6 +330,8 @@ module seq_tb;
                 closed_cycles = 0;
             end
             if (bist_start && (closed_cycles < 16)) fail("BIST started before the port close settled");
+            if (capture_abort) capture_aborts++;
+            if (frame_start) frame_starts++;
             if (ev_decided) decided++;
             if (ev_solved) solved++;
             if (accum_done) accum_dones++;
@@ -378,6 +382,32 @@ module seq_tb;
         end
     endtask
 
+    task automatic wait_decided(input int count, input int limit);
+        int waited = 0;
+        while (decided < count) begin
+            @(negedge clk);
+            waited++;
+            if (waited > limit) begin
+                $fatal(1, "seq_tb: only %0d decisions", decided);
+            end
+        end
+    endtask
+
+    // Waits for the next entry to a phase with the band count one short of N, so that a step that went
+    // on from there would reach N. Cycles that start from another count are let through.
+    task automatic wait_phase_short_of_n(input int value, input int limit);
+        int tries = 0;
+        wait_phase(value, limit);
+        while (int'(band_count) != int'(nframes) - 1) begin
+            tries++;
+            if (tries > 8) begin
+                $fatal(1, "seq_tb: phase %0d never entered with band_count %0d", value, int'(nframes) - 1);
+            end
+            while (int'(phase) == value) @(negedge clk);
+            wait_phase(value, limit);
+        end
+    endtask
+
     function automatic string log_text();
         string text = "";
         foreach (phase_log[i]) text = {text, $sformatf("%0d ", phase_log[i])};
@@ -396,6 +426,13 @@ module seq_tb;
     int writes_before;
     int reads_before;
     int captures_before;
+    int aborts_before;
+    int frames_before;
+    int decided_before;
+    int count_before;
+    int norms_before;
+    int solves_before;
+    int waited;
 
     initial begin
         repeat (3) @(negedge clk);
@@ -531,6 +568,105 @@ module seq_tb;
         wait_phase(1, 200);
         repeat (8) @(negedge clk);
         check("host read after the init", host_reads - reads_before, 1);
+
+        // FREEZE DROPS AN ARMED CAPTURE
+        // learn_en is set just after a frame start, so that the armed capture waits most of a frame.
+        while (frame_cycle != 10) @(negedge clk);
+        learn_en = 1'b1;
+        repeat (4) @(negedge clk);
+        check("phase with the capture armed", int'(phase), 1);
+        check("capture armed", int'(capture_busy), 1);
+        phase_log.delete();
+        aborts_before = capture_aborts;
+        captures_before = capture_reqs;
+        decided_before = decided;
+        count_before = int'(band_count);
+        frames_before = frame_starts;
+
+        // three frame starts under freeze
+        freeze = 1'b1;
+        while (frame_starts < frames_before + 3) @(negedge clk);
+        repeat (20) @(negedge clk);
+        expect_log("three frame starts under freeze", "");
+        check("capture aborts under freeze", capture_aborts - aborts_before, 1);
+        check("capture busy under freeze", int'(capture_busy), 0);
+        check("capture requests under freeze", capture_reqs, captures_before);
+        check("decisions under freeze", decided, decided_before);
+        check("band_count under freeze", int'(band_count), count_before);
+
+        // next cycle once freeze falls
+        freeze = 1'b0;
+        repeat (3) @(negedge clk);
+        check("capture request after freeze fell", capture_reqs - captures_before, 1);
+        wait_phase(2, 2 * FRAME_CYCLES);
+        wait_phase(3, 3 * FRAME_CYCLES);
+        wait_decided(decided + 1, 200);
+        wait_phase(1, 500);
+
+        // LEARN_EN CLEARED IN A SEARCH THAT WILL BE ACCEPTED
+        wait_phase_short_of_n(3, 4 * FRAME_CYCLES);
+        learn_en = 1'b0;
+        phase_log.delete();
+        decided_before = decided;
+        accum_before = accum_dones;
+        solved_before = solved;
+        solves_before = solves;
+        count_before = int'(band_count);
+        captures_before = capture_reqs;
+        wait_decided(decided_before + 1, 200);
+        repeat (2 * FRAME_CYCLES) @(negedge clk);
+        expect_log("learn_en cleared in the search", "1 ");
+        check("decision code with learn_en cleared in the search", int'(last_code), 0);
+        check("accumulations after learn_en cleared in the search", accum_dones, accum_before);
+        check("band_count after learn_en cleared in the search", int'(band_count), count_before);
+        check("solves after learn_en cleared in the search", solves, solves_before);
+        check("bands solved after learn_en cleared in the search", solved, solved_before);
+        check("capture requests with learn_en low", capture_reqs, captures_before);
+
+        // LEARN_EN CLEARED IN THE ACCUMULATION THAT BRINGS THE COUNT TO N
+        learn_en = 1'b1;
+        wait_phase_short_of_n(4, 4 * FRAME_CYCLES);
+        learn_en = 1'b0;
+        phase_log.delete();
+        accum_before = accum_dones;
+        solved_before = solved;
+        solves_before = solves;
+        captures_before = capture_reqs;
+        waited = 0;
+        while (accum_dones == accum_before && waited < 2 * ACCUM_CYCLES) begin
+            @(negedge clk);
+            waited++;
+        end
+        repeat (2 * FRAME_CYCLES) @(negedge clk);
+        expect_log("learn_en cleared in the last accumulation", "1 ");
+        check("accumulation finished after learn_en cleared", accum_dones - accum_before, 1);
+        check("band_count after the last accumulation", int'(band_count), int'(nframes));
+        check("solves after learn_en cleared in the last accumulation", solves, solves_before);
+        check("bands solved after learn_en cleared in the last accumulation", solved, solved_before);
+        check("capture requests with learn_en low", capture_reqs, captures_before);
+
+        // LEARN_EN CLEARED IN THE SOLVE OF BAND 9
+        learn_en = 1'b1;
+        waited = 0;
+        while (!((band == 4'd9) && (int'(phase) == 5))) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 60000) begin
+                $fatal(1, "seq_tb: no solve of band 9, at band %0d phase %0d", band, phase);
+            end
+        end
+        learn_en = 1'b0;
+        phase_log.delete();
+        solved_before = solved;
+        norms_before = norms;
+        captures_before = capture_reqs;
+        wait_solved(solved_before + 1, 4 * SOLVE_CYCLES);
+        repeat (2 * FRAME_CYCLES) @(negedge clk);
+        expect_log("learn_en cleared in the solve of band 9", "1 ");
+        check("band after the solve of band 9", int'(band), 0);
+        check("band_count after the solve of band 9", int'(band_count), 0);
+        check("normalizations after learn_en cleared in the solve of band 9", norms, norms_before);
+        check("capture requests with learn_en low", capture_reqs, captures_before);
 
         // GATED CLOCKS SAW EVERY START
         check("corr starts taken", corr_starts_taken, corr_starts);

@@ -1,7 +1,7 @@
 import sys
 
 # The layout folder, release 1.1 unless named
-FOLDER = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+FOLDER = sys.argv[1] if len(sys.argv) > 1 else "build/full"
 
 CHAINS = FOLDER + "/reports/chains.txt"
 CHAIN = "5"

@@ -1,7 +1,7 @@
 import sys
 
-# The release 1.1 sequencer planted back into the patched copy of release 1.2
-SEQUENCER = "build/rev2/src/rtl/pyr_seq.sv"
+# The learning control of release 1.1 planted back into the sequencer
+SEQUENCER = "rtl/pyr_seq.sv"
 EDITS = {
     "freeze": [("end else if (!learn_en || (freeze && (state_q == CAPTURE_ARMED))) begin",
                 "end else if (!learn_en) begin")],

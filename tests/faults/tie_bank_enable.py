@@ -2,7 +2,7 @@ import re
 import sys
 
 # The layout folder, release 1.1 unless named
-FOLDER = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+FOLDER = sys.argv[1] if len(sys.argv) > 1 else "build/full"
 
 NETLIST = FOLDER + "/final/pyr_chip.v"
 BANK = "u_core/u_bank_c0/u_macro"

@@ -6,7 +6,7 @@ sys.path.insert(0, "scripts")
 from check_floorplan import LEF_FILES, PLATFORM  # noqa: E402
 
 # The layout folder, release 1.1 unless named
-FOLDER = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+FOLDER = sys.argv[1] if len(sys.argv) > 1 else "build/full"
 
 LAYOUT = FOLDER + "/final/pyr_chip.def"
 

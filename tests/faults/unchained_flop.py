@@ -2,7 +2,7 @@ import re
 import sys
 
 # The layout folder, release 1.1 unless named
-FOLDER = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+FOLDER = sys.argv[1] if len(sys.argv) > 1 else "build/full"
 
 LAYOUT = FOLDER + "/final/pyr_chip.def"
 NAME = "unchained_q"
