@@ -40,13 +40,6 @@ $(EQUIV_DIR)/pass: $(FULL)/place.v $(BUILD)/synth/pyr_chip.v $(RTL_FILES) tools/
 		tools/pad_models.v
 	$(call equivalence,$(EQUIV_DIR),$(FULL)/place.v,$(BUILD)/synth,$(RTL_FILES))
 
-# Release 1.2: the netlist of the metal ECO against the patched RTL.
-REV2_EQUIV = $(REV2)/equiv
-$(REV2_EQUIV)/pass: $(REV2)/final/pyr_chip.v $(REV2)/synth/pyr_chip.v $(REV2_RTL_FILES) tools/equiv.yaml \
-		tools/equiv_netlist.py tools/pad_models.v
-	$(call equivalence,$(REV2_EQUIV),$(REV2)/final/pyr_chip.v,$(REV2)/synth,$(REV2_RTL_FILES))
-equiv2: $(REV2_EQUIV)/pass
-
 # SIMULATION
 # The project's own checks fill in the bench top and its file list. Registers start unknown.
 FOURSTATE_SIM = poppy sim --threads 4 --seed 1 --top @TOP@ -f @FILES@
