@@ -154,4 +154,34 @@ foreach gap $gaps {
 }
 puts "blocked [llength $gaps] gaps beside the banks"
 
+# GAP MOUTHS
+# The wires between the two channels leave the gaps between bank columns on Metal2 and Metal4 alone, and the first
+# full layout of this RTL overflowed by a track where they met the bank pins' own wiring in front of one gap. The
+# channel in front of each gap is held to half density, so that the wires fan out there.
+set mouth_depth [expr {100 * $dbu}]
+set mouth_side [expr {40 * $dbu}]
+set mouths 0
+foreach gap $gaps {
+    lassign $gap x1 y1 x2 y2
+    if {$x2 - $x1 >= $gap_limit || $x1 == [$core xMin]} {
+        continue
+    }
+    foreach region [list [list [expr {$x1 - $mouth_side}] $y2 [expr {$x2 + $mouth_side}] [expr {$y2 + $mouth_depth}]] \
+                         [list [expr {$x1 - $mouth_side}] [expr {$y1 - $mouth_depth}] [expr {$x2 + $mouth_side}] $y1]] {
+        lassign $region u1 v1 u2 v2
+        set clear 1
+        foreach box $boxes {
+            lassign $box b1 c1 b2 c2
+            if {$u1 < $b2 && $b1 < $u2 && $v1 < $c2 && $c1 < $v2} {
+                set clear 0
+            }
+        }
+        if {$clear && $v1 >= [$core yMin] && $v2 <= [$core yMax]} {
+            create_blockage -region [lmap value $region {expr {$value / double($dbu)}}] -max_density 50
+            incr mouths
+        }
+    }
+}
+puts "held [expr {$mouths}] gap mouths to half density"
+
 write_db $build/macros.odb

@@ -66,6 +66,57 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 
+# SPARE ISLANDS
+# The islands are planned from the globally placed registers and go in before legalization. Spare gates and ties
+# are held against repair; the flops stay free, because the tree builder stops on a held flop.
+set spare_islands 48
+set spare_reach_um 280
+write_def $build/global.def
+if {[catch {exec python3 scripts/spare_plan.py --def $build/global.def --islands $spare_islands \
+        --reach $spare_reach_um --out $build/spares.tcl --report $build/reports/spares.rpt} message]} {
+    stop_flow "spare plan: $message"
+}
+puts $message
+proc spare_net {name} {
+    if {[$::block findNet $name] ne "NULL"} {
+        stop_flow "net $name exists already"
+    }
+    odb::dbNet_create $::block $name
+}
+proc spare_cell {name master_name x y pins} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || [$::block findInst $name] ne "NULL"} {
+        stop_flow "spare $name: no master $master_name, or the name is taken"
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    foreach {pin net_name} $pins {
+        [$inst findITerm $pin] connect [$::block findNet $net_name]
+    }
+    if {![string match sg13g2_sdf* $master_name]} {
+        $inst setDoNotTouch 1
+    }
+}
+source $build/spares.tcl
+global_connect
+
+# REVISION TIES
+# Each unloaded tie cell goes beside the one that drives its revision bit, so that a change of metal can swap them.
+foreach bit {0 1 2} {
+    set high [$block findInst u_rev${bit}_hi]
+    set low [$block findInst u_rev${bit}_lo]
+    if {$high eq "NULL" || $low eq "NULL"} {
+        stop_flow "revision bit $bit lacks a tie cell"
+    }
+    set loaded [expr {[[$high findITerm L_HI] getNet] ne "NULL" ? $high : $low}]
+    set unloaded [expr {$loaded eq $high ? $low : $high}]
+    lassign [$loaded getLocation] x y
+    $unloaded setLocation [expr {$x + round(2.0 * $dbu)}] $y
+    $high setDoNotTouch 1
+    $low setDoNotTouch 1
+}
+
 # DESIGN RULES
 # Scan enable and the resets are constant or untimed in the functional mode, so the timing-driven placer leaves them
 # unbuffered. The repair gives every net a tree within the fanout, slew and load limits.

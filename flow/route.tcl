@@ -9,56 +9,6 @@ set dbu [$block getDbUnitsPerMicron]
 read_modes
 source $platform/setRC.tcl
 
-# BANK ANTENNA DIODES
-# The flow reads the bank's LEF from the platform ($platform/lef), which is the kit's LEF of the bank byte for byte.
-# It gives ANTENNAGATEAREA and partial metal areas on every Metal2 input pin and ANTENNADIFFAREA on every output
-# pin, so the router's antenna check and repair see the bank's gates and drivers. A diode is still put beside every
-# bank input pin and beside every gate that a bank output drives, as in release 1.0, whose layout release 1.1
-# keeps. A layout of the full flow without them passed the router's check and the strict antenna deck with no
-# marker (runs/antenna.rst), so the next full layout can leave them out.
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes dbu
-    set diode [odb::dbInst_create $block $diode_master "u_bank_diode_$diodes"]
-    $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
-}
-
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
-            [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            set x [expr {$x / double($dbu)}]
-            set y [expr {$y / double($dbu)}]
-            add_diode $net $x [expr {$y > $middle ? $y + 24.0 : $y - 28.0}]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal]} {
-                    lassign [[$load getInst] getLocation] x y
-                    add_diode $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-                }
-            }
-        }
-    }
-}
-puts "bank antenna diodes: $diodes"
-global_connect
-detailed_placement
-check_placement
-
 # GLOBAL ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Channel A and channel B meet only through the 80 um gaps between bank columns, where Metal2 and Metal4 are the
@@ -87,7 +37,6 @@ if {[file exists $congestion_report]} {
 
 set report $build/reports/route.rpt
 set output [open $report w]
-puts $output "bank_diodes $diodes"
 puts $output "overflow_gcells $overflow"
 if {$overflow} {
     close $output

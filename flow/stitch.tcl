@@ -42,8 +42,9 @@ proc clock_root {net} {
 
 set flops {}
 set domain_of {}
+# Spare flops have their clocks tied low and stay out of every chain.
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set domain [clock_root [[$inst findITerm CLK] getNet]]
@@ -373,7 +374,8 @@ foreach inst [$block getInsts] {
 }
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]
-    if {$enable eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {$enable eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]] ||
+        [string match spare_* [$inst getName]]} {
         continue
     }
     set net [$enable getNet]
