@@ -49,6 +49,7 @@
   "bench": {
     "top": "pyr_tb",
     "files": [
+      "release/pyr_release_pkg.sv",
       "tb/pyr_tb_pkg.sv",
       "tb/pyr_tb.sv"
     ],
@@ -66,7 +67,8 @@
       "+test=learning",
       "+test=rejects",
       "+test=video",
-      "+test=review"
+      "+test=review",
+      "+test=learn_control"
     ]
   },
   "spec": "doc/specification.rst",

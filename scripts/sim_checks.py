@@ -24,7 +24,7 @@ CELL_MODELS = ["sg13g2_stdcell/verilog/sg13g2_udp.v",
 # BENCHES
 CHECKS = {
     "reset": {"top": "reset_x_tb", "tag": "RESET_X", "bench": ["tb/reset_x_tb.sv"]},
-    "latency": {"top": "latency_tb", "tag": "LATENCY",
+    "latency": {"top": "latency_tb", "tag": "LATENCY", "revision": True,
                 "bench": ["tb/pyr_tb_pkg.sv", "tb/sram_model.sv", "tb/latency_tb.sv"]},
     "sumstore": {"top": "sumstore_tb", "tag": "SUMSTORE",
                  "bench": ["tb/pyr_tb_pkg.sv", "tb/sram_model.sv", "tb/sumstore_tb.sv"]},
@@ -75,9 +75,11 @@ DESIGN = "design.json"
 TREE = "."
 
 
-def set_sources(design, tree):
-    global DESIGN, TREE
+def set_sources(design, tree, build):
+    global DESIGN, TREE, BUILD
     DESIGN, TREE = design, tree
+    if build:
+        BUILD = Path(build).resolve()
 
 
 def rtl_files():
@@ -86,6 +88,22 @@ def rtl_files():
         return list(design["files"])
     except (OSError, ValueError, KeyError) as error:
         raise CheckError(f"cannot read the RTL file list from {DESIGN} ({error})")
+
+
+# The expected silicon revision stands in a file of the release, which the design file lists among the bench files.
+REVISION_FILE = "pyr_release_pkg.sv"
+
+
+def revision_file():
+    try:
+        design = json.loads((ROOT / DESIGN).read_text())
+        names = list(design["bench"]["files"])
+    except (OSError, ValueError, KeyError) as error:
+        raise CheckError(f"cannot read the bench file list from {DESIGN} ({error})")
+    found = [name for name in names if Path(name).name == REVISION_FILE]
+    if not found:
+        raise CheckError(f"{DESIGN} names no revision file {REVISION_FILE} among the bench files")
+    return existing(found[0])
 
 
 def existing(path):
@@ -157,6 +175,8 @@ def file_list(check, folder, bad, netlist):
         # project's model starts them random.
         if check == "reset":
             files += [kit_file(name) for name in SRAM_MODELS]
+    if CHECKS[check].get("revision"):
+        files.append(revision_file())
     files += [existing(Path(TREE) / name) for name in CHECKS[check]["bench"]]
     listing = folder / "files.f"
     listing.write_text("".join(f"{path}\n" for path in files))
@@ -237,7 +257,8 @@ def run_check(check, args):
         status = run(words, log, args.timeout)
         passed, text = judge(check, log.read_text(errors="replace").splitlines(), status, args.timeout)
         if not passed:
-            text += f" (log {log.relative_to(ROOT)})"
+            shown = log.relative_to(ROOT) if log.is_relative_to(ROOT) else log
+            text += f" (log {shown})"
     except CheckError as error:
         passed, text = False, str(error)
     if args.bad:
@@ -257,8 +278,9 @@ def main():
     parser.add_argument("--tree", default=TREE, help="folder that holds the benches' tb/ (default the project)")
     parser.add_argument("--sim", help="simulator command with @TOP@ and @FILES@, instead of the environment's")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run (default 600)")
+    parser.add_argument("--build", help="folder for the checks' files and logs (default build/sim_checks)")
     args = parser.parse_args()
-    set_sources(args.design, args.tree)
+    set_sources(args.design, args.tree, args.build)
 
     results = [run_check(check, args) for check in args.checks]
     return 0 if all(results) else 1

@@ -53,7 +53,7 @@ module latency_tb;
     localparam bit [6:0] REG_STATE = 7'h04;
     localparam bit [6:0] REG_FRAMES = 7'h0E;
 
-    localparam logic [2:0] REVISION = 3'd2;
+    localparam logic [2:0] REVISION = pyr_release_pkg::REVISION;
 
     localparam logic [15:0] CTRL_LEARN = 16'h0001;
     localparam logic [15:0] CTRL_NORM = 16'h0004;

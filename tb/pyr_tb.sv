@@ -73,7 +73,7 @@ module pyr_tb;
     localparam bit [6:0] REG_BIST_MAP = 7'h19;
 
     localparam logic [7:0] ID_CODE = 8'h50;
-    localparam logic [2:0] REVISION = 3'd2;
+    localparam logic [2:0] REVISION = pyr_release_pkg::REVISION;
 
     localparam logic [15:0] CTRL_LEARN = 16'h0001;
     localparam logic [15:0] CTRL_FREEZE = 16'h0002;
@@ -356,20 +356,29 @@ module pyr_tb;
     int             current_row = 0;
     longint         edge_cycle = 0;
     longint         marked_end_cycle = -1;
+    real            edge_time = 0.0;             // last rising edge of vin_pclk
+    real            fv_rise_time = 0.0;          // vin_fv driven high for the last frame
+    bit             frame_optional = 1'b0;       // a frame that starts with the port closed may still come out
+    bit             frame_maybe = 1'b0;
+    pixel_t         maybe_queue [$];             // pixels of that frame, until the bench knows
+    bit             maybe_taken = 1'b0;          // the monitor saw one of them leave
 
     task automatic pixel_clock();
         @(posedge vin_pclk);
+        edge_time = $realtime;
         edge_cycle = cycles_at($realtime);
         #(DRIVE_DELAY);
     endtask
 
     task automatic send_frame(input frame_request_t request);
-        int  base;
-        real sampled;
+        int     base;
+        real    sampled;
+        pixel_t pixel;
 
         base = request.index * PIXELS;
         camera_busy = 1'b1;
         frame_live = port_open;
+        frame_maybe = frame_optional && !port_open;
         frames_sent++;
         for (int row = 0; row < frame_rows; row++) begin
             current_row = row;
@@ -383,6 +392,7 @@ module pyr_tb;
             end
             if (row == 0) begin
                 vin_fv = 1'b1;
+                fv_rise_time = $realtime;
                 repeat (frame_lead) begin
                     pixel_clock();
                 end
@@ -395,14 +405,19 @@ module pyr_tb;
                 vin_fv = 1'b1;
                 vin_lv = 1'b1;
                 vin_data = frame_store[base + row * WIDTH + column][13:0];
-                if (frame_live) begin
+                if (frame_live || frame_maybe) begin
                     // The port pipeline of the last pixel before a clock change runs on the new clock.
                     sampled = $realtime - DRIVE_DELAY + pclk_period;
-                    pixel_queue.push_back('{corrected(int'(vin_data), gain_image[row * WIDTH + column],
-                                                     offset_image[row * WIDTH + column]),
-                                            frames_sent, row, column, sampled,
-                                            (row == switch_row - 1 && column == WIDTH - 1) ? -1 : segment,
-                                            frame_rows < HEIGHT && row == frame_rows - 1 && column == WIDTH - 1});
+                    pixel = '{corrected(int'(vin_data), gain_image[row * WIDTH + column],
+                                        offset_image[row * WIDTH + column]),
+                              frames_sent, row, column, sampled,
+                              (row == switch_row - 1 && column == WIDTH - 1) ? -1 : segment,
+                              frame_rows < HEIGHT && row == frame_rows - 1 && column == WIDTH - 1};
+                    if (frame_live) begin
+                        pixel_queue.push_back(pixel);
+                    end else begin
+                        maybe_queue.push_back(pixel);
+                    end
                 end
             end
             if (row < frame_rows - 1) begin
@@ -427,6 +442,7 @@ module pyr_tb;
             pixel_clock();
         end
         frame_live = 1'b0;
+        frame_maybe = 1'b0;
         camera_busy = 1'b0;
     endtask
 
@@ -505,6 +521,9 @@ module pyr_tb;
     bit     monitor_drops = 1'b0;            // pixels may be missing, but never reordered or repeated
     int     drops_matched = 0;
     int     pixels_out = 0;
+    bit     bist_quiet = 1'b0;               // no frame due: from a BIST start until the port opens again
+    int     quiet_fv_slots = 0;
+    int     quiet_pixels = 0;
 
     // Neighbouring pixels of a line leave floor((T - t) / S) to ceil((T + t) / S) slots apart, for an
     // input period T, slot S and one core cycle t of synchronizer uncertainty.
@@ -565,19 +584,35 @@ module pyr_tb;
             check_drop_slot();
             return;
         end
+        if (bist_quiet && pixel_queue.size() == 0 && !out_in_frame) begin
+            if (vout_fv === 1'b1) begin
+                quiet_fv_slots++;
+            end
+            if (vout_lv === 1'b1) begin
+                quiet_pixels++;
+            end
+        end
         if (!vout_lv) begin
             if (vout_data !== '0) begin
                 fail($sformatf("vout_data 0x%04h on a slot without a pixel", vout_data));
             end
             if ($realtime < relax_until) begin
                 out_in_frame = 1'b0;
-            end else if (vout_fv !== out_in_frame && !fv_free) begin
+            end else if (vout_fv !== out_in_frame && !fv_free && !bist_quiet) begin
                 fail($sformatf("vout_fv is %b on an empty slot %s a frame", vout_fv, out_in_frame ? "inside" : "outside"));
             end
             previous_fv = vout_fv;
             return;
         end
 
+        // A frame that may come out is taken over whole once its first pixel leaves.
+        if (pixel_queue.size() == 0 && maybe_queue.size() > 0) begin
+            maybe_taken = 1'b1;
+            pixel_queue = maybe_queue;
+            maybe_queue.delete();
+            frame_live = frame_maybe;
+            frame_maybe = 1'b0;
+        end
         if (pixel_queue.size() == 0) begin
             fail($sformatf("pixel 0x%04h left the chip when none was due", vout_data));
             return;
@@ -1194,6 +1229,131 @@ module pyr_tb;
         wait_camera_idle("first frame after the BIST");
         wait_output_drained("first frame after the BIST");
         expect_no_errors("BIST");
+
+        run_bist_short_blanks();
+    endtask
+
+    // BIST START IN A SHORT VERTICAL BLANKING
+    // Each case sends frame A with frame C right behind it, at 20 MHz with no lead or trail, and places the
+    // 24th rising edge of the BIST start write `lead` pixel clocks before the edge that samples C's vin_fv
+    // high. With lead above the blanking the start waits in A and is taken as the blanking begins, else it
+    // lands in the blanking. When the FIFO still holds A's last pixels, the chip may also take it only at C's
+    // end; C must then come out whole instead.
+    localparam int SHORT_BLANK_CASES = 12;
+    localparam int SHORT_BLANKS [SHORT_BLANK_CASES] = '{1, 2, 3, 4, 5, 6, 7, 8, 1, 2, 3, 4};
+    localparam int SHORT_LEADS [SHORT_BLANK_CASES] = '{1, 1, 1, 1, 1, 1, 1, 1, 2, 3, 4, 5};
+
+    int short_blank_taken = 0;           // starts taken in a blanking of at most 4 clocks
+
+    task automatic bist_in_short_blanking(input int blank, input int lead, input string what);
+        logic [15:0] status;
+        real         frame_start;
+        real         start_at;
+        int          phase = -1;
+        int          band;
+        int          count;
+        int          code;
+        bit          initializing;
+
+        frame_blank = blank - 1;
+        queue_frame(WORKLOAD_FRAME + 2, 1'b0);
+        queue_frame(WORKLOAD_FRAME, 1'b0);
+
+        // the frame before shows no error
+        wait_row(100);
+        reg_read(REG_STATUS, status);
+        if ((status & (FIFO_OVERFLOW | FRAME_ERROR)) != 0) begin
+            fail($sformatf("%s: STATUS 0x%04h in the frame before the BIST start", what, status));
+            reg_write(REG_STATUS, FIFO_OVERFLOW | FRAME_ERROR);
+        end
+
+        // BIST start timed against C's frame start
+        wait_row(HEIGHT - 1);
+        frame_start = edge_time + real'(WIDTH + 2 + blank) * pclk_period;
+        start_at = frame_start - real'(lead) * pclk_period - (23.0 * 2.0 + 1.0) * SPI_HALF;
+        port_open = 1'b0;
+        frame_optional = 1'b1;
+        maybe_taken = 1'b0;
+        quiet_fv_slots = 0;
+        quiet_pixels = 0;
+        bist_quiet = 1'b1;
+        #(start_at - $realtime);
+        reg_write(REG_CTRL, CTRL_DEFAULT | CTRL_BIST_START);
+        if (fv_rise_time < frame_start - pclk_period || fv_rise_time > frame_start - pclk_period + DRIVE_DELAY + 0.5) begin
+            fail($sformatf("%s: bench timing, C began at %0.3f ns against %0.3f ns", what, fv_rise_time,
+                           frame_start - pclk_period + DRIVE_DELAY));
+        end
+        read_state(phase, band, count, code, initializing);
+        frame_optional = 1'b0;
+
+        if (phase == PHASE_BIST) begin
+            // taken in the blanking: nothing of C may leave
+            if (blank <= 4) begin
+                short_blank_taken++;
+            end
+            if (maybe_taken) begin
+                fail($sformatf("%s: pixels of the frame that began after the BIST start left the chip", what));
+                pixel_queue.delete();
+                out_in_frame = 1'b0;
+            end
+            maybe_queue.delete();
+            frame_live = 1'b0;
+            frame_maybe = 1'b0;
+            frame_rows = 8;
+        end else begin
+            note($sformatf("%s: BIST start taken at the end of C (STATE phase %0d)", what, phase));
+            if (!maybe_taken) begin
+                pixel_queue = {pixel_queue, maybe_queue};
+                maybe_queue.delete();
+                frame_live = frame_maybe;
+                frame_maybe = 1'b0;
+            end
+            quiet_fv_slots = 0;
+            quiet_pixels = 0;
+        end
+        wait_camera_idle({what, ": frame C"});
+        frame_rows = HEIGHT;
+
+        // test and store init with the output quiet
+        wait_irq({what, ": BIST done"});
+        init_image();
+        reg_expect(REG_STATUS, BIST_DONE, {what, ": STATUS after the BIST"});
+        reg_expect(REG_BIST_STATUS, 16'h0001, {what, ": BIST_STATUS"});
+        reg_write(REG_STATUS, BIST_DONE);
+        wait_ready({what, ": after the BIST"});
+        bist_quiet = 1'b0;
+        if (quiet_pixels != 0) begin
+            fail($sformatf("%s: %0d pixels left the chip between the BIST start and the port opening", what,
+                           quiet_pixels));
+        end
+        if (quiet_fv_slots != 0) begin
+            fail($sformatf("%s: vout_fv high on %0d slots between the BIST start and the port opening", what,
+                           quiet_fv_slots));
+        end
+    endtask
+
+    task automatic run_bist_short_blanks();
+        line_blank = 1;
+        frame_lead = 0;
+        frame_trail = 0;
+        set_pixel_clock(50.0);
+        for (int i = 0; i < SHORT_BLANK_CASES; i++) begin
+            bist_in_short_blanking(SHORT_BLANKS[i], SHORT_LEADS[i],
+                                   $sformatf("BIST start %0d clocks before a frame start, blanking %0d",
+                                             SHORT_LEADS[i], SHORT_BLANKS[i]));
+        end
+
+        // frame after the last case
+        frame_blank = 40;
+        queue_frame(WORKLOAD_FRAME + 1, 1'b0);
+        wait_camera_idle("frame after the short blankings");
+        wait_output_drained("frame after the short blankings");
+        expect_no_errors("BIST starts in short blankings");
+        note($sformatf("BIST starts in short blankings: %0d of %0d taken in a blanking of at most 4 clocks",
+                       short_blank_taken, SHORT_BLANK_CASES));
+        if (short_blank_taken == 0) begin
+            fail("BIST starts in short blankings: none was taken in a blanking of at most 4 clocks");
+        end
     endtask
 
     task automatic run_bist_frozen();
@@ -1928,7 +2088,7 @@ module pyr_tb;
         case (test_name)
             "workload": watchdog_us = 30000.0;
             "correction": watchdog_us = 8000.0;
-            "bist": watchdog_us = 8000.0;
+            "bist": watchdog_us = 30000.0;
             "bist_frozen": watchdog_us = 25000.0;
             "resets": watchdog_us = 12000.0;
             "learning": watchdog_us = 25000.0;

@@ -2,8 +2,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/corr"
-rtl="$root/rtl"
+build="${BUILD_DIR:-$root/build/corr}"
+rtl="${RTL_DIR:-$root/rtl}"
 here="$root/tests/corr"
 sram="${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 

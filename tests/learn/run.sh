@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-build=$root/build/learn
+build=${BUILD_DIR:-$root/build/learn}
 units="interp accum solver"
 status=0
 

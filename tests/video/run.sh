@@ -2,8 +2,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/video"
-rtl="$root/rtl"
+build="${BUILD_DIR:-$root/build/video}"
+rtl="${RTL_DIR:-$root/rtl}"
 here="$root/tests/video"
 sram="${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
