@@ -442,6 +442,18 @@ The ``shift`` mode leaves ``scan_en`` free, so that the capture cycle, in
 which ``clk`` reaches every domain through the test multiplexers, is timed
 as well.
 
+The banks do not hang on the register tree. From release 2.0 they have a
+clock spine of their own from the ``clk`` pad: a trunk through the logic
+east of the banks, a rail along each of the two channels, and a
+``sg13g2_buf_16`` beside each bank's clock pin, fed from the nearest rail
+buffer. The register tree's root sits behind a short chain of buffers on
+the pad net, long enough that the farthest bank, at the end of over 5 mm
+of spine, can still be clocked 0.8 ns ahead of its registers. Delay cells
+in front of each bank buffer then set the bank to that aim, counted from
+the same registers as the bound below. The releases 1.0 to 1.2 hung each
+bank on a tap of the register tree, and a new placement could leave no
+tap early enough near the banks farthest from the pad.
+
 The clock trees are built for 0.25 ns of skew. After routing, the
 registers of each clock or gated branch must arrive within the skew bound
 of their clock at the slow corner, and every bank must be clocked 0.6 to
@@ -474,19 +486,19 @@ Silicon revision
 ----------------
 
 ``ID[7:5]`` reads the silicon revision, 0 in release 1.0, 1 in release
-1.1 and 2 in release 1.2. The field is not stored in a register. Each bit is driven by a tie
-cell of its own in ``pyr_chip``, and a cell of the other polarity is placed
-beside it with its output unloaded:
+1.1, 2 in release 1.2 and 3 in release 2.0. The field is not stored in a
+register. Each bit is driven by a tie cell of its own in ``pyr_chip``, and
+a cell of the other polarity is placed beside it with its output unloaded:
 
 .. list-table::
    :header-rows: 1
 
    * - Bit
-     - Driven by (revision 2)
+     - Driven by (revision 3)
      - Unloaded cell beside it
    * - ``ID[5]``, ``revision[0]``
-     - ``u_rev0_lo`` (``sg13g2_tielo``)
      - ``u_rev0_hi`` (``sg13g2_tiehi``)
+     - ``u_rev0_lo`` (``sg13g2_tielo``)
    * - ``ID[6]``, ``revision[1]``
      - ``u_rev1_hi`` (``sg13g2_tiehi``)
      - ``u_rev1_lo`` (``sg13g2_tielo``)
@@ -498,13 +510,35 @@ The six cells carry a keep attribute, so synthesis neither removes the
 unloaded ones nor merges cells of equal value. The bits pass through
 ``pyr_core`` to the read multiplexer of ``pyr_regs``.
 
-A later revision is set by a change of metal alone. For every bit that
-changes, the bit's net is moved from its driving cell to the cell beside
-it, and the cell it leaves stays in place, unloaded. Revision 2 moved
-``ID[5]`` from ``u_rev0_hi`` to ``u_rev0_lo`` and ``ID[6]`` from
-``u_rev1_lo`` to ``u_rev1_hi``, while ``ID[7]`` stays on ``u_rev2_lo``. The connections in ``pyr_chip`` must change with the metal,
-so that the changed netlist stays equivalent to the RTL, and so must the
-revision that the chip testbench expects.
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``ID[7:5]``
+   * - 0
+     - 1.0
+     - 000
+   * - 1
+     - 1.1
+     - 001
+   * - 2
+     - 1.2
+     - 010
+   * - 3
+     - 2.0
+     - 011
+
+On a given layout, a later revision is set by a change of metal alone.
+For every bit that changes, the bit's net is moved from its driving cell to
+the cell beside it, and the cell it leaves stays in place, unloaded.
+Revision 2 moved ``ID[5]`` from ``u_rev0_hi`` to ``u_rev0_lo`` and
+``ID[6]`` from ``u_rev1_lo`` to ``u_rev1_hi``, while ``ID[7]`` stayed on
+``u_rev2_lo``. Release 2.0 is a respin of all layers and sets revision 3 in
+the RTL: ``ID[5]`` goes back to ``u_rev0_hi``, while ``ID[6]`` and
+``ID[7]`` stay where revision 2 put them. The connections in ``pyr_chip``
+must change with the metal, so that the changed netlist stays equivalent
+to the RTL, and so must the revision that the chip testbench expects.
 
 Spare cells
 -----------
@@ -568,8 +602,9 @@ on a setup-critical path can afford:
   2.07 ohm x 0.194 fF x (2d) squared. It reaches 0.544 ns at 2d = 569 um,
   so d = 284 um, rounded down to 280 um.
 
-The placement of the islands starts from the registers of the release
-1.0 layout: each island centre is first chosen as the register farthest
+The placement of the islands starts from the registers, as the global
+placement leaves them in release 2.0 (the registers of the release 1.0
+layout in release 1.1), before the cells are legalized: each island centre is first chosen as the register farthest
 from the centres chosen before, and the centres are then moved, in a few
 rounds, to the middle of the registers nearest to them.
 

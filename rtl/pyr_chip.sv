@@ -42,12 +42,12 @@ module pyr_chip (
     logic        irq_core;
 
     // SILICON REVISION
-    // ID[7:5] reads the revision, 2 in this release. Each bit has a tie-high and a tie-low cell of its own side by
+    // ID[7:5] reads the revision, 3 in this release. Each bit has a tie-high and a tie-low cell of its own side by
     // side; the bit's net joins one of them and the other stays unloaded, so that a change of metal alone can set
     // any revision. The cells are kept, so that synthesis neither sweeps the unloaded one nor merges equal ones.
     logic [2:0]  revision;
-    (* keep *) sg13g2_tiehi u_rev0_hi (.L_HI());
-    (* keep *) sg13g2_tielo u_rev0_lo (.L_LO(revision[0]));
+    (* keep *) sg13g2_tiehi u_rev0_hi (.L_HI(revision[0]));
+    (* keep *) sg13g2_tielo u_rev0_lo (.L_LO());
     (* keep *) sg13g2_tiehi u_rev1_hi (.L_HI(revision[1]));
     (* keep *) sg13g2_tielo u_rev1_lo (.L_LO());
     (* keep *) sg13g2_tiehi u_rev2_hi (.L_HI());

@@ -231,10 +231,10 @@ module pyr_seq (
                     end
                 end
 
-                // Wait at least 16 cycles, so that the closed port has reached
-                // the pixel clock side, any pixel that slipped in has left the
-                // FIFO and a host read already granted has finished before the
-                // banks are handed to the BIST.
+                // Wait at least 16 cycles, so that the last pixels of the frame
+                // that ended have left the FIFO and a host read already granted
+                // has finished before the banks are handed to the BIST. A frame
+                // that starts after the take is dropped by the video input.
                 ABORT: state_next = ABORT_WAIT;
                 ABORT_WAIT: begin
                     if ((&settle_q) && !solver_busy && !capture_busy) begin

@@ -170,18 +170,40 @@ module pyr_vin (
     // FIFO READ SIDE
     // The head entry was written at least two core cycles before its pointer update arrives here, and it is stable when read.
     logic [4:0] rd_bin_next;
+    logic       head_valid;
+    logic       head_sof;
+    logic       head_drop;
+    logic       advance;
 
-    assign fifo_empty = (rd_gray_q == wr_gray_sync);
+    assign head_valid = (rd_gray_q != wr_gray_sync);
     assign fifo_data = mem_q[rd_bin_q[3:0]];
+    assign head_sof = fifo_data[15];
+    assign fifo_empty = !head_valid || head_drop;
+    assign advance = head_drop || (fifo_rd && !fifo_empty);
     assign rd_bin_next = rd_bin_q + 5'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_bin_q <= '0;
             rd_gray_q <= '0;
-        end else if (fifo_rd && !fifo_empty) begin
+        end else if (advance) begin
             rd_bin_q <= rd_bin_next;
             rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
+        end
+    end
+
+    // CLOSED PORT
+    // The closure reaches the pixel side two or three pixel clocks late, so a frame that starts meanwhile still
+    // enters the FIFO. Its entries are dropped here, from a start tag read while port_open is low to the next one.
+    logic drop_frame_q;                 // the head entry belongs to a frame that started after the closure
+
+    assign head_drop = head_valid && (head_sof ? !port_open : drop_frame_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_frame_q <= 1'b0;
+        end else if (advance && head_sof) begin
+            drop_frame_q <= head_drop;
         end
     end
 

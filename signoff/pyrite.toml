@@ -105,6 +105,11 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/bist_start_mid_frame.patch"
 fails = "bench:run/test=bist"
 
+# E3: a frame that starts while the port is closed kept, as in releases 1.0 to 1.2 (design review L3)
+[[fault]]
+patch = "tests/faults/bist_start_short_blanking.patch"
+fails = "bench:run/test=bist"
+
 # R3: full fit below the determinant threshold
 [[fault]]
 patch = "tests/faults/solver_no_det_threshold.patch"
