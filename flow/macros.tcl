@@ -159,7 +159,7 @@ puts "blocked [llength $gaps] gaps beside the banks"
 # full layout of this RTL overflowed by a track where they met the bank pins' own wiring in front of one gap. The
 # channel in front of each gap is held to half density, so that the wires fan out there.
 set mouth_depth [expr {100 * $dbu}]
-set mouth_side [expr {40 * $dbu}]
+set mouth_side [expr {80 * $dbu}]
 set mouths 0
 foreach gap $gaps {
     lassign $gap x1 y1 x2 y2
