@@ -1,5 +1,7 @@
 BUILD := build/flow
 FULL := build/full
+# The layout that the GDS, picture, own checks and views read.
+LAYOUT_DIR = $(FULL)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -213,7 +215,6 @@ rel12: $(REL12_FLOW)/final/pyr_chip.def rel10 rel11
 # OWN CHECKS
 # Targets that the sign-off command does not measure, each judged by a script of the project. LAYOUT_DIR names the
 # layout that they read, the full flow's unless given; DESIGN_FILE and SOURCE_TREE name the RTL and benches.
-LAYOUT_DIR = $(FULL)
 DESIGN_FILE = design.json
 SOURCE_TREE = .
 .PHONY: own-checks scan-shift scan-capture sim-checks sim-checks-netlist check-floorplan-final check-reserved \

@@ -32,8 +32,11 @@ estimate_parasitics -placement
 # from the pad: a trunk up the logic east of the banks, a rail along each channel, and a branch from the rail to
 # each bank's clock pin. The register tree is then held back by a delay at its root until every bank can reach its
 # aim, and trim cells in front of each bank buffer close the rest.
-set clock_offset 0.8
-set tolerance 0.04
+# The placement estimate reads the leads 0.02 to 0.09 ns longer than extraction does on the routed layout (the
+# estimate takes the wires of the tree and spine slower than they route), so the aim sits 0.05 ns above the
+# specification's 0.8 ns.
+set clock_offset 0.85
+set tolerance 0.03
 set margin 0.05
 set neighbour_radius 300.0
 set spine_step 500.0
@@ -41,6 +44,7 @@ set spine_master [$db findMaster sg13g2_buf_8]
 set bank_master [$db findMaster sg13g2_buf_16]
 set root_master [$db findMaster sg13g2_buf_4]
 set trim_masters [list [$db findMaster sg13g2_dlygate4sd3_1] [$db findMaster sg13g2_buf_1]]
+set fine_masters [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {$db findMaster $name}]
 
 proc arrival {pin} {
     return [expr {[sta::Pin_arrival [get_pins $pin] rise max] * 1e9}]
@@ -239,6 +243,29 @@ proc add_root_delay {} {
     incr root_delays
 }
 
+proc insert_trim {buffer master index} {
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    lassign [$buffer getLocation] x y
+    $input disconnect
+    set net [new_buffer $master "[$buffer getName]_trim_$index" [expr {$x / double($::dbu)}] \
+        [expr {$y / double($::dbu)}] $source]
+    $input connect $net
+    estimate_parasitics -placement
+    return $net
+}
+
+proc remove_trim {buffer net} {
+    set trim [[$net getFirstOutput] getInst]
+    set source [[$trim findITerm A] getNet]
+    set input [$buffer findITerm A]
+    $input disconnect
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $net
+    $input connect $source
+    estimate_parasitics -placement
+}
+
 proc aim_branches {branches} {
     set registers [core_registers]
 
@@ -273,25 +300,35 @@ proc aim_branches {branches} {
         set trims 0
         foreach master $::trim_masters {
             while {$latency < $aim - $::tolerance && $trims < 20} {
-                set input [$buffer findITerm A]
-                set source [$input getNet]
-                lassign [$buffer getLocation] x y
-                $input disconnect
-                set net [new_buffer $master "[$buffer getName]_trim_$trims" [expr {$x / double($::dbu)}] \
-                    [expr {$y / double($::dbu)}] $source]
-                $input connect $net
-                estimate_parasitics -placement
+                set net [insert_trim $buffer $master $trims]
                 set trimmed [arrival $pin]
                 if {$trimmed > $aim + $::tolerance} {
-                    set trim [[$net getFirstOutput] getInst]
-                    $input disconnect
-                    odb::dbInst_destroy $trim
-                    odb::dbNet_destroy $net
-                    $input connect $source
-                    estimate_parasitics -placement
+                    remove_trim $buffer $net
                     break
                 }
                 set latency $trimmed
+                incr trims
+            }
+        }
+
+        # FINE TRIM
+        # A buffer step is about 0.08 ns, wider than the tolerance, so one more buffer of each small drive is tried
+        # and the closest result kept.
+        if {abs($latency - $aim) > $::tolerance} {
+            set best ""
+            set best_miss [expr {abs($latency - $aim)}]
+            foreach master $::fine_masters {
+                set net [insert_trim $buffer $master $trims]
+                set trimmed [arrival $pin]
+                remove_trim $buffer $net
+                if {abs($trimmed - $aim) < $best_miss} {
+                    set best $master
+                    set best_miss [expr {abs($trimmed - $aim)}]
+                }
+            }
+            if {$best ne ""} {
+                insert_trim $buffer $best $trims
+                set latency [arrival $pin]
                 incr trims
             }
         }
