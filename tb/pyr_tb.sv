@@ -342,7 +342,7 @@ module pyr_tb;
     bit             port_open = 1'b0;            // chip takes the next frame start
     bit             frame_live = 1'b0;           // pixels of the current frame are due at the output
     bit             camera_busy = 1'b0;
-    int             line_blank = 8;
+    int             line_blank = 1;
     int             frame_lead = 4;
     int             frame_trail = 4;
     int             frame_blank = 40;
@@ -984,7 +984,9 @@ module pyr_tb;
         band_frames = 2;
         reg_write(REG_IRQ_EN, CYCLE_DECIDED | BAND_SOLVED);
 
-        // camera streams all the time, so frames arrive during every search
+        // Camera streams all the time, so frames arrive during every search. It keeps the line blanking
+        // of 8 clocks that the activity figures were taken with; the other runs use 1 clock.
+        line_blank = 8;
         rotation = '{WORKLOAD_FRAME + 2, WORKLOAD_FRAME, WORKLOAD_FRAME + 1};
         video_hold = 1'b1;
         video_repeat = 1'b1;
@@ -1536,14 +1538,14 @@ module pyr_tb;
     localparam int FLAT_ROWS [LEARNING_PROBES] = '{0, 0, 4, 7, 2, 6, 9, 11};
     localparam int FLAT_COLUMNS [LEARNING_PROBES] = '{5, 159, 158, 159, 40, 81, 120, 3};
 
+    // The freeze pad case starts from a soft reset with N = 2 and ends on the first flat band cycle, which
+    // leaves band 0 at count 1 as a cycle of its own would.
     task automatic run_learning();
         start_chip();
-        soft_reset_with_nframes(2);
-        band_frames = 2;
         reg_write(REG_IRQ_EN, CYCLE_DECIDED | BAND_SOLVED);
         video_hold = 1'b1;
 
-        learning_cycle(LEARNING_FRAME, LEARNING_FRAME + 1, LEARNING_SET, 0, 1'b0, "flat band cycle 1");
+        frozen_while_armed(1'b0, "freeze pad in phase 1");
         // raised in mid-band, so band 0 keeps N = 2
         reg_write(REG_NFRAMES, 16'h0005);
         learning_cycle(LEARNING_FRAME + 1, LEARNING_FRAME + 2, LEARNING_SET, 1, 1'b1, "flat band cycle 2");
@@ -2043,7 +2045,6 @@ module pyr_tb;
         video_hold = 1'b1;
 
         // cases
-        frozen_while_armed(1'b0, "freeze pad in phase 1");
         frozen_while_armed(1'b1, "CTRL freeze in phase 1");
         learn_off_in_search("learn_en cleared in the search");
         learn_off_in_accumulation("learn_en cleared in the last accumulation");
@@ -2091,7 +2092,7 @@ module pyr_tb;
             "bist": watchdog_us = 30000.0;
             "bist_frozen": watchdog_us = 25000.0;
             "resets": watchdog_us = 12000.0;
-            "learning": watchdog_us = 25000.0;
+            "learning": watchdog_us = 40000.0;
             "rejects": watchdog_us = 30000.0;
             "video": watchdog_us = 20000.0;
             "review": watchdog_us = 25000.0;

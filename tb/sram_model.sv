@@ -35,14 +35,9 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     bit          bist_en_before;
     bit          access_before;
 
-    // PORT SELECT
+    // The clock is selected here and the other ports inside the clocked block, so that a bank does no work
+    // between its edges.
     wire         clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
-    wire         enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
-    wire         write = A_BIST_EN ? A_BIST_WEN : A_WEN;
-    wire         read = A_BIST_EN ? A_BIST_REN : A_REN;
-    wire [10:0]  address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-    wire [63:0]  data = A_BIST_EN ? A_BIST_DIN : A_DIN;
-    wire [63:0]  mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
     function automatic int unsigned next_random(inout int unsigned value);
         value ^= value << 13;
@@ -79,7 +74,26 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
 
     always @(posedge clock) begin
         logic [63:0] word;
+        logic [63:0] data;
+        logic [63:0] mask;
+        logic [10:0] address;
+        bit          enable;
+        bit          write;
+        bit          read;
         bit          stuck_word;
+
+        // port select
+        if (A_BIST_EN) begin
+            enable = A_BIST_MEN;
+            write = A_BIST_WEN;
+            read = A_BIST_REN;
+            address = A_BIST_ADDR;
+        end else begin
+            enable = A_MEN;
+            write = A_WEN;
+            read = A_REN;
+            address = A_ADDR;
+        end
 
         if (stuck_seen != stuck_serial) begin
             stuck_seen = stuck_serial;
@@ -96,6 +110,8 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
         access_before = A_MEN || A_BIST_MEN;
 
         if (enable && write) begin
+            data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+            mask = A_BIST_EN ? A_BIST_BM : A_BM;
             word = (memory[address] & ~mask) | (data & mask);
             if (stuck_word) begin
                 word[stuck_bit] = stuck_value;
