@@ -138,7 +138,8 @@ Review of release 1.1
 A reading of the release 1.1 RTL against the specification and the
 interface found four faults in the learning control that no testbench run
 reached. L1 and L2 are fixed in release 1.2 by a change of metal alone;
-L3 stays open as an erratum, and L4 is now the specified behaviour. The
+L3 stayed open as an erratum until release 2.0, and L4 is now the
+specified behaviour. The
 integration notes list the errata with what the host does about them.
 
 .. list-table::
@@ -181,13 +182,14 @@ integration notes list the errata with what the host does about them.
        ``vout_fv`` high through the test, and the next frame sets
        ``frame_error``.
      - minor
-     - Open in release 1.2, erratum E3: the host sets the start during a
-       frame, with at least 8 clocks of vertical blanking. A metal fix
-       looks possible but was not made: clearing the correction's
-       ``frame_open_q`` and ``in_frame_q`` at the store initialization
-       would gate two flop inputs with a few spare gates. It has not been
-       written, simulated or proved, so it is no part of release 1.2.
-     - not covered; integration notes, section Errata
+     - Erratum E3 of releases 1.0 to 1.2. Fixed in release 2.0 at its
+       cause: the start is taken on a synchronized, late copy of
+       ``vin_fv``, and the closed port reaches the pixel side two pixel
+       clocks later, so a frame start in that window was stored. The
+       video input now drops, at the FIFO's read side, every frame whose
+       start tag is read while the port is closed; the take condition is
+       unchanged.
+     - the E3 case of the chip testbench, fault ``bist_start_short_blanking``
    * - L4
      - An over-long last line of the second captured frame raises
        ``frame_error`` after the last stored pixel, but the capture goes
@@ -197,3 +199,80 @@ integration notes list the errata with what the host does about them.
      - Specified: the stored pair is whole, so the cycle goes on
        (specification, section Schedule). No change to the logic.
      - not covered by a run
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 builds every layer again from RTL that holds releases 1.1 and
+1.2. Reading that plan against the project found seven hazards before any
+of it was built. Each was handled as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With the 1.2 patch rolled into ``rtl/``, every target that applies
+       it again stops in ``patch``, so ``make ci`` fails on the first 2.0
+       commit, and the 1.2 faults and its frozen start need 1.1 built
+       from the working tree.
+     - serious
+     - Releases 1.0 to 1.2 are built only from the tree of commit 8fcacdf
+       (``make rel12``), and the ECO rules, scripts and configuration of
+       1.1 and 1.2 left the working tree in the commit that rolled the
+       patch in.
+     - CI on every commit since; ``make rel10 rel11 rel12`` with the three
+       DEF hashes
+   * - H2
+     - The kit's extra DRC rules can't run in a release run of this die,
+       and the record run, the release run, the extra rules and the
+       antenna deck take about six hours one after another.
+     - serious
+     - The extra rules and the strict antenna deck run on the recorded
+       run's GDS beside the release run, matched to it by sha256, and one
+       ``make rel12`` rebuilds all three old releases.
+     - sign-off record, runs of the extra rules and the antenna deck
+   * - H3
+     - Spare flops on a clock tree would fail the clock report and the
+       floorplan check, which hold the rule that spare flop clocks are
+       tied low, and would move the tree's bank aim.
+     - serious
+     - The islands are placed as the specification's Spare cells section
+       gives them, flop clocks tied low, in no chain and no tree, and the
+       bank aim counts the same registers as the clock report, spares left
+       out.
+     - clock report and floorplan check on the 2.0 layout
+   * - H4
+     - The chip testbench would run 11 cases in over 53 s against the
+       sign-off command's 40 s, repeated by gate simulation and mutants.
+     - serious
+     - The E3 case goes into an existing run, and waits are shortened or
+       runs merged with every check kept; the total is recorded.
+     - sign-off bench check
+   * - H5
+     - The island method of release 1.1 starts from placed registers,
+       which a new build doesn't have before placement.
+     - minor
+     - The islands are planned from the 2.0 registers after global
+       placement and placed before legalization.
+     - spare reach of the floorplan check
+   * - H6
+     - ``scripts/sim_checks.py`` lists the latency bench's files itself, so
+       a revision file named only in ``design.json`` wouldn't reach it.
+     - minor
+     - The own checks read the revision file from ``design.json``.
+     - latency check
+   * - H7
+     - ``bist_start_mid_frame.patch`` rewrites the BIST start condition
+       that the E3 fix was likely to change, so it would stop applying.
+     - minor
+     - Read again against the 2.0 RTL. The E3 fix leaves the take
+       condition as it was and drops late frames at the FIFO's read side
+       instead, so the patch applies unchanged, and the E3 fault plants
+       the 1.2 read side back beside it.
+     - ``bist`` run: the R2 fault and ``bist_start_short_blanking``

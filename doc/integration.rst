@@ -46,11 +46,14 @@ Silicon revision
 ----------------
 
 The host tells the releases apart by ``ID[7:5]``, which reads 0 on release
-1.0, 1 on release 1.1 and 2 on release 1.2. ``ID`` is read with the frame
-``0x80000000``, and with the chip's 8 lanes it returns 0x5008 on release
-1.0, 0x5028 on release 1.1 and 0x5048 on release 1.2. The pads and the
-register map are the same in all three. Release 1.2 changes the learning
-control (section Errata) and differs from release 1.1 in metal alone.
+1.0, 1 on release 1.1, 2 on release 1.2 and 3 on release 2.0. ``ID`` is
+read with the frame ``0x80000000``, and with the chip's 8 lanes it returns
+0x5008 on release 1.0, 0x5028 on release 1.1, 0x5048 on release 1.2 and
+0x5068 on release 2.0. The pads, the bond map and the register map are the
+same in all four. Release 1.2 changes the learning control (section
+Errata) and differs from release 1.1 in metal alone. Release 2.0 is built
+anew on every mask from RTL that holds releases 1.1 and 1.2 and fixes
+erratum E3.
 
 A later revision changes the field by metal alone, as the specification
 gives in its section Silicon revision.
@@ -91,12 +94,13 @@ Errata
        during the settle cycles, leave ``vout_fv`` high through the test
        and the store initialization, and the next frame sets
        ``frame_error``.
-     - 1.0, 1.1, 1.2
-     - Set ``bist_start`` while a frame is coming in, so that the start
-       is taken at that frame's end, and keep the vertical blanking at
-       least 8 pixel clocks long; or set it while the video input is
-       stopped. If ``frame_error`` is set after a BIST, clear it once the
-       next frame has come out whole.
+     - 1.0, 1.1, 1.2; fixed in 2.0
+     - On 1.0 to 1.2, set ``bist_start`` while a frame is coming in, so
+       that the start is taken at that frame's end, and keep the vertical
+       blanking at least 8 pixel clocks long; or set it while the video
+       input is stopped. If ``frame_error`` is set after a BIST, clear it
+       once the next frame has come out whole. Release 2.0 drops a frame
+       that starts after the take, so no rule is needed.
 
 An over-long last line of the second captured frame sets ``frame_error``
 after the last stored pixel and does not restart the capture, because the
@@ -106,11 +110,12 @@ section Schedule), not an erratum.
 Spare cells
 -----------
 
-Release 1.1 carries 624 spare gates and flops in 48 islands, 1.04% of the
-placed cells, for fixes by a change of metal alone. Each island holds the
-same 13 cells and 4 tie cells. Release 1.2 uses seven spare gates of
-island 17 for its fix of the learning control (``runs/rev2.rst``), so 617
-spare gates and flops remain free:
+Release 2.0 carries 624 spare gates and flops in 48 islands, 1.21% of the
+51,509 cells placed before them, for fixes by a change of metal alone.
+Each island holds the same 13 cells and 4 tie cells, and every spare is
+free. Release 1.1 carried the same mix, of which release 1.2 used seven
+spare gates of island 17 for its fix of the learning control
+(``runs/rev2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +176,7 @@ Every register of the design has a spare flop and a spare gate within
 280 um (Manhattan distance between cell centres). The specification
 derives that bound from the wire delay that a fix on the worst setup path
 can afford, in its section Spare cells. The floorplan check of the
-routed layout measures the largest such distance (``runs/eco.rst``).
+routed layout measures the largest such distance, 275.2 um on release 2.0.
 
 To use a spare in a fix of metal alone:
 
@@ -188,9 +193,9 @@ To use a spare in a fix of metal alone:
 - A constant 1 comes from a spare inverter with its input tied.
 - The changed netlist must again be proved equal to the changed RTL, and
   the layout signed off with the frozen placement and clock tree of the
-  release it changes, as release 1.1 was (``runs/eco.rst``).
+  release it changes, as release 1.2 was (``runs/rev2.rst``).
 
-The islands, from the routed layout of release 1.1:
+The islands, from the routed layout of release 2.0:
 
 .. include:: spare_islands.rst
 
@@ -201,8 +206,7 @@ Every flop of the design is a scan flop, and the 96 spare flops are in
 no chain. The eight chains run from ``vin_data[i]`` to
 ``vout_data[i]`` for i = 0 to 7, with 1,007 or 1,008 flops each and 16
 lockup latches where a chain changes clock tree. The chain order is
-written by the layout flow to ``build/flow/reports/chains.txt``, and release
-1.2 keeps it (``build/rev2/reports/chains.txt``).
+written by the layout flow to ``build/full/reports/chains.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -358,13 +362,14 @@ next frame start.
 Hand-off views
 --------------
 
-``make views LAYOUT_DIR=build/rev2`` writes the hand-off views of release
-1.2 into ``build/rev2/views``. They are made from the signed-off layout in
-``build/rev2/final`` (``pyr_chip.odb``, its DEF and GDS) and the committed
-constraints alone, and the target never reruns a layout stage. Without
-``LAYOUT_DIR`` the target writes those of release 1.1 from
-``build/flow/final`` into ``build/flow/views``. Each file can also be made
-alone by naming it as the target.
+``make views`` writes the hand-off views of release 2.0 into
+``build/full/views``. They are made from the signed-off layout in
+``build/full/final`` (``pyr_chip.odb``, its DEF and GDS) and the committed
+constraints alone, and the target never reruns a layout stage. The views of
+releases 1.1 and 1.2 are made in release 1.2's tree (``make rel12``, then
+``make views`` and ``make views LAYOUT_DIR=build/rev2`` in
+``build/rel12/tree``). Each file can also be made alone by naming it as the
+target.
 
 .. list-table::
    :header-rows: 1

@@ -826,7 +826,9 @@ at least 0.6 ns ahead, which leaves the path 1.8 ns. The banks are aimed
 at 0.8 ns ahead of the mean of those registers, and the mean must stay
 within 0.6 to 1.0 ns. A larger lead at a single register only adds to the
 read path and to the bank's input hold, while the bank's input paths keep
-more than 9 ns, so the latest register is reported but not bounded.
+more than 9 ns, so the latest register is reported but not bounded. The
+flow aims at 0.85 ns by its placement estimate, which reads the lead 0.02
+to 0.09 ns longer than extraction does once the layout is routed.
 
 Search cycles. A pass covers ``CORR_LANES`` candidates over the
 128 x 96 window in 12,288 cycles, and ceil(289 / L) passes are needed.

@@ -45,3 +45,17 @@ for no RTL change. Each finding that touched the RTL was weighed:
 
 Not run before the freeze: a review of the outline change by reviewers
 outside the design, since it changes no unit, memory, clock or mode.
+
+Release 2.0
+-----------
+
+Release 2.0 opened the RTL for three reasons only: the release 1.2 patch
+became the base (commit 5666437), erratum E3 was fixed and the silicon
+revision set to 3 (commit 6da3c60). The benches changed for the E3 case
+and to take the revision from ``release/pyr_release_pkg.sv`` (commit
+ca0b9ad). The first full layout of the 2.0 RTL was routed by the full
+flow with no overflow and no DRC marker (commit of the gap mouths, setup
++1.416 ns and hold +0.086 ns on global routes), and the RTL is frozen
+again from there. The outline stays that of release 1.0, held by the
+goals of the sign-off configuration and by the frozen pins and pin order
+of release 1.2.
