@@ -15,13 +15,15 @@ METAL_SPACE = 0.5
 # Metal1 carries the cell rails at every row boundary, so its fill is a strip in the middle of each row, 1.6 um
 # high, which fits between the rails of a filler cell. Metal2 to Metal5 get squares. The 800 um windows over the
 # banks and the reserved square hold the least Metal2, so its fill is the densest. Metal5 also crosses the banks
-# and would pass the global maximum of 60% with a second pass.
+# with its large squares. Its small squares stay off the banks, which would otherwise pass the global maximum of
+# 60%, and bring the logic's 800 um windows over the minimum of 25% where the wires leave little room for the large
+# ones (24.87% at one window of the first 2.0 layout).
 METAL_FILL = [
     ("Metal1", 8, [(5.0, 1.6), (1.4, 1.6)], "rows", 0.6),
     ("Metal2", 10, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.5),
     ("Metal3", 30, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.6),
     ("Metal4", 50, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.6),
-    ("Metal5", 67, [(4.0, 4.0)], "grid", 1.0),
+    ("Metal5", 67, [(4.0, 4.0), (1.6, 1.6)], "grid", 1.0),
 ]
 # The top metals keep the wider spacing of their own fill rules.
 TOP_METAL_FILL = [
@@ -85,6 +87,7 @@ def fill_passes(top, free, passes, spacing, origin, row_pitch, dbu):
         remaining = db.Region()
         top.fill_region(free, cell.cell_index(), box, row_step, column_step, origin, remaining, db.Vector(0, 0), None)
         free = remaining
+    return free
 
 
 def main():
@@ -160,7 +163,11 @@ def main():
                 shapes = drawn(layout, top, layer, DRAWN_DATATYPES + (NO_FILL_DATATYPE,), tile.enlarged(reach, reach),
                                macros)
                 free = (fillable & db.Region(tile)) - shapes.sized(um(METAL_SPACE - spacing / 2, dbu))
-                fill_passes(top, free, passes, spacing, origin, row_pitch, dbu)
+                if name in OVER_MACROS:
+                    free = fill_passes(top, free, passes[:1], spacing, origin, row_pitch, dbu) - macro_outlines
+                    fill_passes(top, free, passes[1:], spacing, origin, row_pitch, dbu)
+                else:
+                    fill_passes(top, free, passes, spacing, origin, row_pitch, dbu)
         print(f"{name} filled")
 
     for name, layer, width, height, fill_space, drawn_space in TOP_METAL_FILL:
