@@ -218,6 +218,43 @@ The solver path's data path grew from 9.390 to 9.398 ns, with the same
 repeater chain of seven cells (1.865 ns), so the judgement on the decode
 stands.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of every mask (``runs/release20.rst``). The
+script's summary on the sign-off output of run rec20:
+
+.. code-block:: text
+
+   worst corner of each mode
+     mode   side  corner             slack cells  start -> end
+     bist   setup slow_1p08V_125C   +1.394     1  u_core/u_bank_c1/u_macro -> u_core/u_bank_c1/read_q[62]$_DFF_PN0_/D
+     bist   hold  fast_1p32V_m40C   +0.056     3  u_core/u_fbuf/mask_q[11]$_DFFE_PN0P_ -> u_core/u_bank_f2/u_macro/A_BM[55]
+     func   setup slow_1p08V_125C   +1.394     1  u_core/u_bank_c1/u_macro -> u_core/u_bank_c1/read_q[62]$_DFF_PN0_/D
+     func   hold  fast_1p32V_m40C   +0.056     3  u_core/u_fbuf/mask_q[11]$_DFFE_PN0P_ -> u_core/u_bank_f2/u_macro/A_BM[55]
+     shift  setup slow_1p08V_125C   +2.516     3  u_core/u_spi/miso_shift_q[15]$_DFF_NN0_ -> spi_miso
+     shift  hold  fast_1p32V_m40C   +0.063     0  u_core/u_corr/min_sad_q[17]$_DFFE_PN0P_ -> u_core/u_regs/sad_q[23]$_DFFE_PN0P_/SCD
+
+Setup is 0.115 ns better than in release 1.2 (+1.279 ns). The worst path
+is now a bank read: bank C1 launches at 2.938 ns, its access takes
+9.504 ns at the slow corner, and one repeater of 0.222 ns brings
+``read_q[62]`` its data, captured at 3.253 ns. Setup takes the bank's
+clock late and the register's early, each by the 5% derate, so the timed
+lead is 0.315 ns where the clock report, without derates, reads bank C1
+0.8 ns ahead of its neighbours. The solver path of releases 1.0 to 1.2
+no longer binds.
+
+Hold is 0.016 ns worse than in release 1.2 (+0.072 ns). The worst hold
+path of ``func`` and ``bist`` ends at bank F2's byte mask pin ``A_BM[55]``.
+The bank clock arrives 0.198 ns before the launching register's at the
+fast corner, a lead the bank needs for its read path, against a hold
+time of 0.372 ns, an uncertainty of 0.050 ns and a data path of
+0.245 ns, which holds the hold buffer ``hold17210`` and two inverters.
+Repair added hold buffers until the flow's margin of 0.03 ns was met with
+its own estimate; extraction then left 0.056 ns. The worst ``shift``
+hold path is again a scan connection with no cell between ``Q`` and
+``SCD``.
+
 Not checked
 -----------
 

@@ -1,6 +1,38 @@
 Whole sign-off
 ==============
 
+Release 2.0
+-----------
+
+Release 2.0 is built from the RTL by the full flow and signed off with
+``signoff/pyrite.toml`` (``pyrite``). Its DEF came out the same in every
+build of the same inputs (sha256 ``fb6038a9…1a33bed`` in two separate
+worktrees). The runs so far:
+
+- try1, a whole run on the first routed 2.0 layout, whose bank aim of
+  0.8 ns left F4's earliest neighbour at 0.600 ns in the clock report.
+  Every check it finished passed, frozen included; the machine then ran
+  out of memory while its drc and lvs ran beside two other DRC runs, and
+  the operating system ended it without a verdict.
+- rec20, the recorded run, with ``--record``, on commit 5bd91f0 with the
+  layout of the 0.85 ns aim: 30 checks passed, all 19 faults caught, and
+  SIGNOFF FAIL on one drc item::
+
+      FAIL  drc          3 of 4 items passed, 3434 s
+              fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2800.00, 2800.00) in pyr_chip
+      PASS  lvs          24 of 24 items passed, 3458 s
+      PASS  faults       19 of 19 items passed, 223 s
+      SIGNOFF FAIL pyrite (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, record
+
+  The window from (2400, 2400) to (3200, 3200) held 24.87% of Metal5,
+  where the spine and the logic's wires leave little room for the 4 um
+  fill squares. ``scripts/fill.py`` now adds a second pass of 1.6 um
+  squares off the banks, which took that window to 27.5% and the fullest
+  to 61.6% on the same layout, by a count of the GDS alone. Fill changes
+  the GDS only, so the 18 figures that rec20 wrote to ``runs/signoff.csv``
+  (timing, power, area, wire length, bench and goals) stand; they replace
+  the ``pyrite`` rows of release 1.1.
+
 Release 1.2
 -----------
 
