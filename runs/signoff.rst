@@ -6,7 +6,7 @@ Release 2.0
 
 Release 2.0 is built from the RTL by the full flow and signed off with
 ``signoff/pyrite.toml`` (``pyrite``). Its DEF came out the same in every
-build of the same inputs (sha256 ``fb6038a9…1a33bed`` in two separate
+build of the same inputs (sha256 ``fb6038a9…22e33bed`` in two separate
 worktrees). The runs so far:
 
 - try1, a whole run on the first routed 2.0 layout, whose bank aim of
