@@ -89,9 +89,10 @@ Setup gained 0.115 ns, and its worst path is now a bank read; hold lost
 Bank leads
 ----------
 
-The clock report on the 2.0 layout, slow corner (lead on the mean of the
+The clock report on the 2.0 layout after the release run rel6 (the same
+lines as on the layout of rec20), slow corner: lead on the mean of the
 core clock registers within 300 um of the clock pin, and on the earliest
-of them):
+of them.
 
 .. code-block:: text
 
@@ -115,6 +116,10 @@ Strict antenna deck
 -------------------
 
 The strict copy of the kit's antenna deck (``make antenna-strict``) found
-no marker on the GDS of the layout before the Metal5 fill change (sha256
-``562eea1d…4b26ebb79``): ``antenna report: PASS, 0 markers (0 gates) at
-most 220``. The fill changes no wire that joins a gate.
+no marker on the GDS of the layout before the Metal5 fill change, and
+none on a GDS streamed from the same DEF with the new fill:
+``antenna report: PASS, 0 markers (0 gates) at most 220``. A GDS carries
+the time it was written, so the files of two builds never hash alike;
+``strmcmp`` found that second GDS equal, shape for shape, to the one of
+the release run rel6 (exit 0), and it fails on a copy with one added
+Metal5 fill square (``ERROR: Layouts differ``).

@@ -32,6 +32,29 @@ worktrees). The runs so far:
   the GDS only, so the 18 figures that rec20 wrote to ``runs/signoff.csv``
   (timing, power, area, wire length, bench and goals) stand; they replace
   the ``pyrite`` rows of release 1.1.
+- rel6, the first release run: a clean clone of commit 5dce09a with an
+  empty ``build/``, ``make -j2 signoff SIGNOFF_FLAGS=--release``. It
+  rebuilt releases 1.0, 1.1 and 1.2 in the tree of 8fcacdf (all three DEFs
+  matched their sha256) beside the full flow, whose DEF hashed to
+  ``fb6038a9…22e33bed`` as before. 30 checks passed, drc with the new fill
+  among them (3 of 3 items), lvs 24 of 24, and the record 20 of 20, but
+  SIGNOFF FAIL on one fault::
+
+      PASS  drc          3 of 3 items passed, 3344 s
+      FAIL  faults       20 of 21 items passed, 694 s
+              fail bank_clock_no_lead: the command exited with 2 and did not print 'under 0.60 ns'
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF FAIL pyrite (not signed off): 30 passed; failed: faults; not applicable: lock, rebuilt, levels
+
+  The fault aims the banks at their registers' latency and builds the
+  tree, route and finish again, and the clock report is to fail on the
+  lead. With no lead, the bank inputs need some 0.8 ns more hold at every
+  one of about 1,850 pins; repair added the hold buffers, and the global
+  route after repair left 3 gcells over capacity, where the flow stops
+  before the clock report can run. The fault was caught by nothing it
+  names. The clone also lay outside the folder that holds the lock, so
+  lock was not applicable; the next release run must run where the lock
+  is found. The make took 77 minutes.
 
 Release 1.2
 -----------

@@ -7,6 +7,19 @@ the tool that will read it (``make views-open``). From an empty folder
 ``make views`` took 1 min 23 s and ``make views-open`` 2 min 14 s, each
 session on 4 threads.
 
+Release 2.0
+-----------
+
+After the release run rel6 (commit 5dce09a), ``make views views-open``
+built and opened every view of the 2.0 layout in ``build/full/views``
+from its clean clone. Each timing session read 627 outputs that drive no
+load and have no wire: the 624 spare outputs and the unloaded revision
+tie cells ``u_rev0_lo``, ``u_rev1_lo`` and ``u_rev2_hi``. The slacks read
+from the views equal the sign-off's: ``func`` setup +1.394 ns at the slow
+corner, hold +0.056 ns at the fast corner, and ``shift`` setup +2.516 ns.
+The GDS opened with its seal ring, 4,505 x 4,250 um, and the LEF with 48
+pins.
+
 Release 1.2
 -----------
 
