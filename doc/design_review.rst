@@ -233,10 +233,13 @@ of it was built. Each was handled as the table says.
        and the record run, the release run, the extra rules and the
        antenna deck take about six hours one after another.
      - serious
-     - The extra rules and the strict antenna deck run on the recorded
-       run's GDS beside the release run, matched to it by sha256, and one
-       ``make rel12`` rebuilds all three old releases.
-     - sign-off record, runs of the extra rules and the antenna deck
+     - The extra rules and the strict antenna deck run on a GDS of the
+       same layout beside the release run, matched to the release's GDS
+       by ``strmcmp`` (a GDS holds its write time, so the sha256 differs
+       between builds), and one ``make rel12`` rebuilds all three old
+       releases.
+     - run extra20 beside the release run rel7, the strict antenna deck,
+       and ``make rel12`` inside rel7
    * - H3
      - Spare flops on a clock tree would fail the clock report and the
        floorplan check, which hold the rule that spare flop clocks are

@@ -176,7 +176,7 @@ Every register of the design has a spare flop and a spare gate within
 280 um (Manhattan distance between cell centres). The specification
 derives that bound from the wire delay that a fix on the worst setup path
 can afford, in its section Spare cells. The floorplan check of the
-routed layout measures the largest such distance, 275.2 um on release 2.0.
+routed layout measures the largest such distance, 275.6 um on release 2.0.
 
 To use a spare in a fix of metal alone:
 

@@ -4,17 +4,18 @@ Own checks
 Release 2.0
 -----------
 
-``make own-checks`` ran after the release run rel6 (commit 5dce09a) on
-the full flow's layout, and every check passed: scan shift and capture
+``make own-checks`` ran after the release runs rel6 (commit 5dce09a) and
+rel7 (commit 7e6639c) on the full flow's layout, the same DEF in both, and
+every check passed both times: scan shift and capture
 through 8 chains of 1,007 and 1,008 flops (8,061 flops, the 96 spare flops
 in no chain); four-state reset of the RTL (388 probes) and of the routed
 netlist (204 probes, 7,405 register cells); pixel latency 9 cycles;
 sum-store 1,920 pixels in 3,839 cycles; floorplan, with every design flop
-within 275.2 um of a spare flop and spare gate; reserved square; and the
+within 275.6 um of a spare flop and spare gate; reserved square; and the
 clock report at both corners, with ``clk`` skew 0.275 ns at the slow
 corner and the banks 0.754 to 0.898 ns ahead of the mean of their
 neighbours and at least 0.689 ns ahead of each (``runs/release20.rst``).
-``make unit-benches`` passed after it.
+``make unit-benches`` passed after each.
 
 Release 1.1
 -----------

@@ -10,7 +10,7 @@ flow does differently from the scripts that built release 1.0:
 - The 48 spare islands are planned from the globally placed 2.0
   registers and placed before legalization, and each unloaded revision
   tie is put beside its partner (``flow/place.tcl``). Every register is
-  within 275.2 um of a free spare flop and spare gate, against 280 um.
+  within 275.6 um of a free spare flop and spare gate, against 280 um.
 - The banks have a clock spine of their own, and the register tree's root
   is held back until the farthest bank can lead its registers
   (``runs/bank_lead.rst``).
@@ -21,6 +21,14 @@ flow does differently from the scripts that built release 1.0:
   (``runs/antenna.rst``); the router's check found no antenna net, and the
   strict deck no marker (below).
 - Metal5 fill has a second pass of small squares off the banks.
+- When the global route after repair leaves a gcell over, the route is
+  made again with the layer reductions halved and then dropped, as long as
+  every gcell fits its real tracks (``flow/route.tcl``). The 2.0 layout
+  leaves none over, so its route doesn't take this step; the layout of
+  the planted fault ``bank_clock_no_lead``, whose tree and route repairs
+  insert 3,431 hold buffers against the 2.0 layout's 2,175, left 3 gcells
+  over by one track, 1 with the reductions halved and none without them,
+  and then routed with no marker and 6 detoured nets.
 
 Against release 1.2
 -------------------
@@ -89,8 +97,8 @@ Setup gained 0.115 ns, and its worst path is now a bank read; hold lost
 Bank leads
 ----------
 
-The clock report on the 2.0 layout after the release run rel6 (the same
-lines as on the layout of rec20), slow corner: lead on the mean of the
+The clock report on the 2.0 layout after the release runs rel6 and rel7
+(the same lines as on the layout of rec20), slow corner: lead on the mean of the
 core clock registers within 300 um of the clock pin, and on the earliest
 of them.
 
@@ -121,5 +129,6 @@ none on a GDS streamed from the same DEF with the new fill:
 ``antenna report: PASS, 0 markers (0 gates) at most 220``. A GDS carries
 the time it was written, so the files of two builds never hash alike;
 ``strmcmp`` found that second GDS equal, shape for shape, to the one of
-the release run rel6 (exit 0), and it fails on a copy with one added
-Metal5 fill square (``ERROR: Layouts differ``).
+the release run rel6 (exit 0), which is equal in turn to the GDS of the
+release run rel7 (exit 0), and it fails on a copy with one added Metal5
+fill square (``ERROR: Layouts differ``).

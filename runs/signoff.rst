@@ -5,9 +5,11 @@ Release 2.0
 -----------
 
 Release 2.0 is built from the RTL by the full flow and signed off with
-``signoff/pyrite.toml`` (``pyrite``). Its DEF came out the same in every
-build of the same inputs (sha256 ``fb6038a9…22e33bed`` in two separate
-worktrees). The runs so far:
+``signoff/pyrite.toml`` (``pyrite``): run rel7, from a clean clone of
+commit 7e6639c, ended in SIGNOFF PASS with ``--release``. Its DEF came out
+the same in every build of the same inputs (sha256 ``fb6038a9…22e33bed``
+in two separate worktrees and in the release clones of rel6 and rel7).
+The runs:
 
 - try1, a whole run on the first routed 2.0 layout, whose bank aim of
   0.8 ns left F4's earliest neighbour at 0.600 ns in the clock report.
@@ -55,6 +57,52 @@ worktrees). The runs so far:
   names. The clone also lay outside the folder that holds the lock, so
   lock was not applicable; the next release run must run where the lock
   is found. The make took 77 minutes.
+- faults22, the fault ``bank_clock_no_lead`` alone (``--only faults``,
+  from an uncommitted copy of the configuration that holds only that
+  fault, with its release flag dropped so that a partial run plants it),
+  on commit b0779a5. Its route now makes the global route after repair
+  again with smaller layer reductions when gcells are left over
+  (``runs/release20.rst``). The fault's layout routed with no marker, and
+  the clock report failed at the slow corner on 24 lead items (every bank
+  leads by -0.085 to +0.067 ns), while the clean copy passed at both
+  corners::
+
+      PASS  faults       1 of 1 items passed, 469 s
+
+- extra20, the kit's extra rules on the GDS of rel6 (sha256
+  ``9e6be3a9…bf158c5``, DEF ``fb6038a9…22e33bed``), with ``signoff run
+  signoff/pyrite_extra.toml --only drc`` in the working tree of commit
+  36d1835, beside the first 90 minutes of rel7 (below). It took 110
+  minutes, ran 863 rules and found no marker outside the kit's black
+  boxes::
+
+      PASS  drc          3 of 3 items passed, 6611 s
+              note: not counted: 1147 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+      SIGNOFF PARTIAL pyrite-extra (not signed off): 1 passed; not run: lock, design, ...
+
+  The GDS carries the time it was written, so rel7's GDS hashes
+  differently (``9252b708…64e5aea``); ``strmcmp`` found the two equal
+  shape for shape (exit 0), and the extra rules count for rel7 on that
+  ground rather than on a matching sha256.
+- rel7, the release run: a clean clone of commit 7e6639c in a folder
+  beside the lock, with an empty ``build/``, ``make -j2 signoff
+  SIGNOFF_FLAGS=--release``. It rebuilt releases 1.0, 1.1 and 1.2 in the
+  tree of 8fcacdf (all three DEFs matched their sha256) and the 2.0
+  layout to the same DEF as before, and the sign-off passed::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  bench        15 of 15 items passed, 244 s
+              note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+      PASS  lvs          24 of 24 items passed, 3815 s
+      PASS  drc          3 of 3 items passed, 4057 s
+      PASS  faults       21 of 21 items passed, 904 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS pyrite: 32 passed; not applicable: rebuilt, levels
+
+  The own checks and the unit benches passed after it in the same make,
+  which took 98 minutes, beside extra20; the machine's memory in use
+  peaked at about 40 GB of 47. ``make views views-open`` followed
+  (``runs/views.rst``). Its figures equal those of rec20.
 
 Release 1.2
 -----------
