@@ -107,6 +107,13 @@ after the last stored pixel and does not restart the capture, because the
 stored pair is whole. That is the specified behaviour (specification,
 section Schedule), not an erratum.
 
+A trial copy of the chip testbench that stopped ``vin_pclk`` between
+frames, while the camera was held, saw the first frame after the pause
+come out with wrong pixels. The cause has not been traced and may lie in
+that copy of the bench, and the specification does not say whether the
+pixel clock may stop. Until it is settled, keep ``vin_pclk`` running
+through the blankings.
+
 Spare cells
 -----------
 
