@@ -279,3 +279,34 @@ of it was built. Each was handled as the table says.
        instead, so the patch applies unchanged, and the E3 fault plants
        the 1.2 read side back beside it.
      - ``bist`` run: the R2 fault and ``bist_start_short_blanking``
+
+Found after release 2.0
+-----------------------
+
+A trial copy of the chip testbench, built to measure where its run time
+goes, stopped ``vin_pclk`` while the camera was held. It found one fault
+of the video input that every release carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A soft reset while ``vin_pclk`` is stopped, with ``vin_fv`` raised
+       just after the first edge of the restarted clock. The pixel side's reset
+       (``u_vin_reset``) releases at the second edge and the port's open
+       synchronizer (``u_open_sync``) rises at the fourth, after the
+       frame start has passed, so the whole first frame is dropped. The
+       same holds after ``rst_n``, and after a BIST for the open
+       synchronizer alone, by reading the RTL.
+     - minor
+     - Open: erratum E4 of releases 1.0 to 2.0, with a host rule in the
+       integration notes. The pixel side is unchanged since release 1.0.
+     - trial bench, not committed: 114,278 pixel errors in the
+       ``learning`` run, none with two more pixel clocks ahead of the
+       frame; no case in the chip testbench

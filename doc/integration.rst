@@ -101,18 +101,26 @@ Errata
        input is stopped. If ``frame_error`` is set after a BIST, clear it
        once the next frame has come out whole. Release 2.0 drops a frame
        that starts after the take, so no rule is needed.
+   * - E4
+     - After ``rst_n``, a soft reset or the end of a BIST with
+       ``vin_pclk`` stopped, the pixel side releases its reset and sees
+       the port open only after two or three rising edges of the
+       restarted pixel clock. A frame whose ``vin_fv`` is sampled high
+       on one of the first three edges is dropped whole, with no error
+       flag, and the next frame is the first one out.
+     - 1.0 to 2.0
+     - If the camera may stop ``vin_pclk`` across a reset, a soft reset
+       or a BIST, give at least three rising edges with ``vin_fv`` low
+       after restarting it. When the clock stops after a frame, give at
+       least two edges after the last pixel, with ``vin_lv`` low at the
+       first, so that the pixel reaches the FIFO with its end-of-line
+       tag. A camera whose pixel clock runs through the blankings needs
+       no rule.
 
 An over-long last line of the second captured frame sets ``frame_error``
 after the last stored pixel and does not restart the capture, because the
 stored pair is whole. That is the specified behaviour (specification,
 section Schedule), not an erratum.
-
-A trial copy of the chip testbench that stopped ``vin_pclk`` between
-frames, while the camera was held, saw the first frame after the pause
-come out with wrong pixels. The cause has not been traced and may lie in
-that copy of the bench, and the specification does not say whether the
-pixel clock may stop. Until it is settled, keep ``vin_pclk`` running
-through the blankings.
 
 Spare cells
 -----------
