@@ -21,6 +21,13 @@ corner, hold +0.056 ns at the fast corner, and ``shift`` setup +2.516 ns.
 The GDS opened with its seal ring, 4,505 x 4,250 um, and the LEF with 48
 pins.
 
+A timing view could carry the board's driving cell in its input arcs,
+since ``operation.sdc`` sets ``sg13g2_buf_4`` on every input. We wrote
+the slow and fast views of the 2.0 layout again in a scratch folder, with
+``flow/views.tcl`` and that corner's SPEF of rel7, from a copy of the
+constraints without the ``set_driving_cell`` line. Both came out byte for
+byte the same as rel7's, so the driving cell does not enter the arcs.
+
 Release 1.2
 -----------
 
