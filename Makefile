@@ -106,6 +106,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) unit-benches
+	$(MAKE) sim-checks
 
 clean:
 	rm -rf $(BUILD)
@@ -231,7 +232,7 @@ scan-capture: $(LAYOUT_DIR)/final/pyr_chip.v $(LAYOUT_DIR)/reports/chains.txt
 		--build $(LAYOUT_DIR)/scan_capture --simulator '$(SCAN_SIMULATE)'
 
 sim-checks:
-	$(SIM_CHECKS) reset latency sumstore
+	$(SIM_CHECKS) reset latency sumstore pclk
 
 sim-checks-netlist: $(LAYOUT_DIR)/final/pyr_chip.v
 	$(SIM_CHECKS) reset --netlist $(LAYOUT_DIR)/final/pyr_chip.v

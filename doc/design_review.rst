@@ -285,7 +285,8 @@ Found after release 2.0
 
 A trial copy of the chip testbench, built to measure where its run time
 goes, stopped ``vin_pclk`` while the camera was held. It found one fault
-of the video input that every release carries.
+of the video input that every release carries, which the own check
+``pclk`` now simulates after each kind of reset and a BIST.
 
 .. list-table::
    :header-rows: 1
@@ -302,11 +303,14 @@ of the video input that every release carries.
        (``u_vin_reset``) releases at the second edge and the port's open
        synchronizer (``u_open_sync``) rises at the fourth, after the
        frame start has passed, so the whole first frame is dropped. The
-       same holds after ``rst_n``, and after a BIST for the open
-       synchronizer alone, by reading the RTL.
+       same holds after ``rst_n``. After a BIST the open synchronizer
+       drops a frame sampled on the first edge, and only when the clock
+       stopped after the port's closing had reached the pixel side; a
+       clock stopped before the start leaves the synchronizer open, and a
+       frame sent during the test is still dropped at the read side.
      - minor
      - Open: erratum E4 of releases 1.0 to 2.0, with a host rule in the
        integration notes. The pixel side is unchanged since release 1.0.
-     - trial bench, not committed: 114,278 pixel errors in the
-       ``learning`` run, none with two more pixel clocks ahead of the
-       frame; no case in the chip testbench
+     - own check ``pclk`` (``tests/pclk/pclk_tb.sv``, 39 cases on the
+       2.0 RTL, ``runs/own_checks.rst``); before it, a trial bench, not
+       committed, with 114,278 pixel errors in the ``learning`` run

@@ -102,19 +102,23 @@ Errata
        once the next frame has come out whole. Release 2.0 drops a frame
        that starts after the take, so no rule is needed.
    * - E4
-     - After ``rst_n``, a soft reset or the end of a BIST with
-       ``vin_pclk`` stopped, the pixel side releases its reset and sees
-       the port open only after two or three rising edges of the
-       restarted pixel clock. A frame whose ``vin_fv`` is sampled high
-       on one of the first three edges is dropped whole, with no error
-       flag, and the next frame is the first one out.
+     - After ``rst_n`` or a soft reset with ``vin_pclk`` stopped, the
+       pixel side releases its reset and sees the port open only after
+       the first three rising edges of the restarted pixel clock. A frame
+       whose ``vin_fv`` is sampled high on one of those edges is dropped
+       whole, with no error flag, and the next frame is the first one
+       out. After a BIST this happens only on the first edge, and only if
+       the clock stopped after the port's closing had reached the pixel
+       side. A frame whose last pixel is followed by fewer than two edges
+       before the clock stops comes out whole, but its last pixel and the
+       fall of ``vout_fv`` wait for the restart.
      - 1.0 to 2.0
      - If the camera may stop ``vin_pclk`` across a reset, a soft reset
        or a BIST, give at least three rising edges with ``vin_fv`` low
        after restarting it. When the clock stops after a frame, give at
        least two edges after the last pixel, with ``vin_lv`` low at the
-       first, so that the pixel reaches the FIFO with its end-of-line
-       tag. A camera whose pixel clock runs through the blankings needs
+       first, so that the frame ends at the output before the clock
+       stops. A camera whose pixel clock runs through the blankings needs
        no rule.
 
 An over-long last line of the second captured frame sets ``frame_error``

@@ -17,6 +17,64 @@ corner and the banks 0.754 to 0.898 ns ahead of the mean of their
 neighbours and at least 0.689 ns ahead of each (``runs/release20.rst``).
 ``make unit-benches`` passed after each.
 
+Pixel clock stops
+-----------------
+
+The check ``pclk`` of ``make sim-checks`` (``tests/pclk/pclk_tb.sv``)
+stops ``vin_pclk`` low and starts it again around a soft reset, an
+``rst_n`` pulse and a BIST, and after a frame, and it requests a BIST in
+mid-frame at slow pixel clocks. Learning is off, so every pixel leaves
+unchanged and is compared exactly. In the table, k is the number of rising
+edges with ``vin_fv`` low after the restart, and n the number of edges
+after the one that takes a frame's last pixel before the clock stops. On
+the 2.0 RTL the check passed in the four-state simulator in 14 s (151.3 ms
+simulated), and Verilator gave the same table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Setting
+     - Outcome
+   * - soft reset or ``rst_n``, clock stopped before it
+     - k = 0, 1, 2
+     - first frame dropped whole, next frame whole
+   * - soft reset or ``rst_n``, clock stopped before it
+     - k = 3, 4, 6
+     - both frames whole
+   * - BIST, clock stopped before the start
+     - k = 0 to 6
+     - both frames whole
+   * - BIST, clock stopped 5 us after the start
+     - k = 0
+     - first frame dropped whole, next frame whole
+   * - BIST, clock stopped 5 us after the start
+     - k = 1 to 6
+     - both frames whole
+   * - BIST, clock stopped before the start and restarted in the test
+     - k = 0 to 6
+     - frame sent during the test dropped whole, the two after it whole
+   * - clock stopped after a frame
+     - n = 0, 1
+     - frame whole, but ``vout_fv`` stays high and the last pixel leaves
+       only after the restart
+   * - clock stopped after a frame
+     - n = 2, 3
+     - frame whole, ``vout_fv`` falls while the clock is stopped
+   * - BIST requested in mid-frame
+     - ``vin_pclk`` 50, 200, 400 and 1,000 ns
+     - frame before the test whole and ended before ``irq``, BIST pass,
+       frame after it whole
+
+No case set ``fifo_overflow`` or ``frame_error``. The check fails when a
+case that keeps the host rules of erratum E4 (k of 3 or more, n of 2 or
+more) or the BIST procedure loses or damages a frame, when any frame comes
+out partial, or when an error bit is set. The drops at k below 3 are
+printed as found, and the integration notes and design review row V1 now
+give them from this run. At 400 and 1,000 ns a probe copy of the bench,
+not committed, saw the BIST taken 142 and 751 ns before the frame's last
+pixel reached the FIFO; the pixel still came out.
+
 Release 1.1
 -----------
 
@@ -234,6 +292,11 @@ chain list and layout, and the simulation checks on copies of the RTL.
    * - sum-store rate
      - accumulator stalled two cycles after every 32nd pixel
      - fail: 3,957 cycles for the band
+   * - pixel clock stops
+     - one more pixel clock register behind the port's open synchronizer
+       (2.0 RTL)
+     - fail: the soft reset and ``rst_n`` cases drop the first frame at
+       k = 3
    * - scan capture
      - ``A_MEN`` of bank C0 tied high, so that the bank runs in test mode
      - fail: 182 bits of chain 0 differ from the deposited next state
@@ -286,6 +349,10 @@ Limits of these checks
   capture writes running, not solver or SPI coefficient traffic during a
   frame.
 - The sum-store run covers one band at one shift.
+- The pixel clock check stops the clock low, ends every frame with
+  ``vin_fv`` and ``vin_lv`` falling together, and runs with learning off,
+  on the RTL of release 2.0 alone. Frames under capture for a learning
+  cycle are not stopped.
 - The clock report extracts with the kit's nominal rules at both corners,
   while the sign-off command scales the capacitance by 1.12 and 0.88.
   A bank clock moved to a late tap could not be shown failing, since a

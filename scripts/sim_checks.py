@@ -28,6 +28,8 @@ CHECKS = {
                 "bench": ["tb/pyr_tb_pkg.sv", "tb/sram_model.sv", "tb/latency_tb.sv"]},
     "sumstore": {"top": "sumstore_tb", "tag": "SUMSTORE",
                  "bench": ["tb/pyr_tb_pkg.sv", "tb/sram_model.sv", "tb/sumstore_tb.sv"]},
+    "pclk": {"top": "pclk_tb", "tag": "PCLK",
+             "bench": ["tb/pyr_tb_pkg.sv", "tb/sram_model.sv", "tests/pclk/pclk_tb.sv"]},
 }
 
 # BAD INPUTS
@@ -63,6 +65,19 @@ MUTANTS = {
         "edits": [("!accepted_q[1] && !accepted_q[3] && !hazard;",
                    "!accepted_q[1] && !accepted_q[3] && !hazard\n"
                    "                       && !(accepted_q[2] && taken_q[4:0] == 5'd0);")],
+    },
+    "pclk": {
+        "file": "rtl/pyr_vin.sv",
+        "what": "extra pixel clock stage behind the port's open synchronizer",
+        "edits": [
+            ("    logic open_sync;\n", "    logic open_sync;\n    logic open_early;\n    logic open_late_q;\n"),
+            ("        .d     (port_open),\n        .q     (open_sync)\n    );\n",
+             "        .d     (port_open),\n        .q     (open_early)\n    );\n\n"
+             "    always_ff @(posedge pclk or negedge prst_n) begin\n"
+             "        if (!prst_n) begin\n            open_late_q <= 1'b0;\n"
+             "        end else begin\n            open_late_q <= open_early;\n        end\n    end\n\n"
+             "    assign open_sync = open_late_q;\n"),
+        ],
     },
 }
 
@@ -269,7 +284,8 @@ def run_check(check, args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Reset, pixel latency and sum-store simulation checks.")
+    parser = argparse.ArgumentParser(
+        description="Reset, pixel latency, sum-store and pixel clock restart simulation checks.")
     parser.add_argument("checks", nargs="+", choices=sorted(CHECKS), help="checks to run, in order")
     parser.add_argument("--bad", action="store_true", help="run on a copy of the design with the check's known fault")
     parser.add_argument("--netlist", nargs="?", const=DEFAULT_NETLIST, default=None,
