@@ -140,11 +140,19 @@ module pyr_tb;
         end
     end
 
+    // The high phase ends when the camera drives, so that the drive takes no time step of its own. The
+    // rising edges are those of a clock of even duty, and the chip uses no falling edge of vin_pclk.
     initial begin
+        real high;
+
         vin_pclk = 1'b0;
         forever begin
             #(pclk_period / 2.0);
-            vin_pclk = ~vin_pclk;
+            vin_pclk = 1'b1;
+            high = pclk_period / 2.0;
+            #(DRIVE_DELAY);
+            vin_pclk = 1'b0;
+            #(high - DRIVE_DELAY);
         end
     end
 
@@ -351,6 +359,7 @@ module pyr_tb;
     int             switch_row = -1;             // row at which the pixel clock changes
     real            switch_period = 50.0;
     int             frames_sent = 0;
+    event           bench_step;                  // the camera, SPI or frame counts changed
     int             frames_queued = 0;
     int             frames_taken = 0;
     int             current_row = 0;
@@ -383,7 +392,7 @@ module pyr_tb;
         for (int row = 0; row < frame_rows; row++) begin
             current_row = row;
             if (video_hold) begin
-                wait (!video_hold);
+                while (video_hold) @(bench_step);
                 pixel_clock();
             end
             if (row == switch_row) begin
@@ -453,7 +462,7 @@ module pyr_tb;
         vin_lv = 1'b0;
         vin_data = '0;
         forever begin
-            wait (!video_hold && (frames_queued > frames_taken || video_repeat));
+            while (!(!video_hold && (frames_queued > frames_taken || video_repeat))) @(bench_step);
             pixel_clock();
             if (video_hold) begin
                 continue;
@@ -479,12 +488,12 @@ module pyr_tb;
 
     task automatic wait_camera_idle(input string what);
         waiting_for = what;
-        wait (!camera_busy && frames_taken == frames_queued);
+        while (!(!camera_busy && frames_taken == frames_queued)) @(bench_step);
         waiting_for = "";
     endtask
 
     task automatic wait_row(input int row);
-        wait (camera_busy && current_row >= row);
+        while (!(camera_busy && current_row >= row)) @(bench_step);
     endtask
 
     task automatic wait_output_drained(input string what);
@@ -1011,7 +1020,7 @@ module pyr_tb;
         // the frame in progress and one whole frame with the new band 0
         sent_before = frames_sent;
         video_hold = 1'b0;
-        wait (frames_sent >= sent_before + 2);
+        while (frames_sent < sent_before + 2) @(bench_step);
         video_repeat = 1'b0;
         wait_camera_idle("workload end");
         wait_output_drained("workload end");
@@ -1208,7 +1217,7 @@ module pyr_tb;
         if (phase == PHASE_BIST || !camera_busy) begin
             fail($sformatf("BIST taken in mid-frame (phase %0d)", phase));
         end
-        wait (!camera_busy);
+        while (camera_busy) @(bench_step);
         for (int attempt = 0; attempt < 50 && phase != PHASE_BIST; attempt++) begin
             read_state(phase, band, count, code, initializing);
         end
@@ -1418,10 +1427,10 @@ module pyr_tb;
 
     initial begin
         forever begin
-            wait (spi_reset_armed && spi_edges == 2);
+            while (!(spi_reset_armed && spi_edges == 2)) @(bench_step);
             #(20.0);
             rst_n = 1'b0;
-            wait (spi_edges == 4);
+            while (spi_edges != 4) @(bench_step);
             #(20.0);
             rst_n = 1'b1;
             spi_reset_armed = 1'b0;
@@ -1440,7 +1449,7 @@ module pyr_tb;
 
         // rst_n in the first line; the rest of that frame is dropped
         queue_frame(WORKLOAD_FRAME + 1, 1'b0);
-        wait (camera_busy);
+        while (!camera_busy) @(bench_step);
         #(3000.0);
         reset_pulse(200.0, "reset in the first line");
         #(RESET_TO_SPI);
@@ -1674,7 +1683,7 @@ module pyr_tb;
 
         // A read held after its 16th rising edge until the error raises irq must not show the error,
         // because the read value is taken before that edge.
-        wait (camera_busy);
+        while (!camera_busy) @(bench_step);
         spi_hold_for_irq = 1'b1;
         reg_read(REG_STATUS, status);
         if (status !== 16'h0000) begin
@@ -2133,5 +2142,13 @@ module pyr_tb;
         end
         $finish;
     endfunction
+
+    // BENCH STATE
+    // The waits on the bench's own state share this one event. The simulator keeps a trigger list for each
+    // waited condition and visits every list at every step of every clock edge, which took 14% of the run time.
+    always @(video_hold or frames_queued or frames_taken or video_repeat or camera_busy or current_row or frames_sent
+             or spi_edges or spi_reset_armed) begin
+        -> bench_step;
+    end
 
 endmodule
