@@ -239,7 +239,9 @@ of it was built. Each was handled as the table says.
        between builds), and one ``make rel12`` rebuilds all three old
        releases.
      - run extra20 beside the release run rel7, the strict antenna deck,
-       and ``make rel12`` inside rel7
+       and ``make rel12`` inside rel7 and rel9. Beside rel8 the extra rules
+       ran the machine out of memory, so rel9 ran alone and its GDS is
+       matched to extra20's by ``strmcmp``
    * - H3
      - Spare flops on a clock tree would fail the clock report and the
        floorplan check, which hold the rule that spare flop clocks are
@@ -255,7 +257,11 @@ of it was built. Each was handled as the table says.
        sign-off command's 40 s, repeated by gate simulation and mutants.
      - serious
      - The E3 case goes into an existing run, and waits are shortened or
-       runs merged with every check kept; the total is recorded.
+       runs merged with every check kept; the total is recorded. The
+       bench's waits share one event and its camera drive takes no time
+       step of its own, with every run's output unchanged: 41 s in rel9
+       against 58 s in rel7, still 1 s over, and listed in
+       ``signoff/pending``.
      - sign-off bench check
    * - H5
      - The island method of release 1.1 starts from placed registers,

@@ -4,9 +4,10 @@ Own checks
 Release 2.0
 -----------
 
-``make own-checks`` ran after the release runs rel6 (commit 5dce09a) and
-rel7 (commit 7e6639c) on the full flow's layout, the same DEF in both, and
-every check passed both times: scan shift and capture
+``make own-checks`` ran after the release runs rel6 (commit 5dce09a),
+rel7 (commit 7e6639c) and rel9 (commit 5746daf, with the pixel clock
+check below) on the full flow's layout, the same DEF in all three, and
+every check passed each time: scan shift and capture
 through 8 chains of 1,007 and 1,008 flops (8,061 flops, the 96 spare flops
 in no chain); four-state reset of the RTL (388 probes) and of the routed
 netlist (204 probes, 7,405 register cells); pixel latency 9 cycles;

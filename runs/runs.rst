@@ -183,3 +183,58 @@ ideal clocks.
      - 0
      - 0.988
      - :doc:`signoff`
+   * - recorded sign-off of release 2.0 (rec20)
+     - 5bd91f0
+     - full flow, GDS, sign-off with ``--record``; failed one Metal5
+       density window
+     - +1.394 (extracted)
+     - 0.000
+     - +0.056 (fast, extracted)
+     - 0
+     - 1
+     - 0.975
+     - :doc:`signoff`
+   * - first release sign-off of release 2.0, clean clone (rel6)
+     - 5dce09a
+     - 1.0 to 1.2 rebuilds, full flow, GDS, sign-off with ``--release``;
+       failed one planted fault
+     - +1.394 (extracted)
+     - 0.000
+     - +0.056 (fast, extracted)
+     - 0
+     - 0
+     - 0.975
+     - :doc:`signoff`
+   * - release sign-off of release 2.0, clean clone (rel7)
+     - 7e6639c
+     - 1.0 to 1.2 rebuilds, full flow, GDS, sign-off with ``--release``,
+       own checks, unit benches, views
+     - +1.394 (extracted)
+     - 0.000
+     - +0.056 (fast, extracted)
+     - 0
+     - 0
+     - 0.975
+     - :doc:`signoff`
+   * - release sign-off with the faster chip testbench (rel8)
+     - 5746daf
+     - 1.0 to 1.2 rebuilds, full flow, GDS; sign-off ended by the machine
+       running out of memory beside the extra rules
+     - +1.394 (extracted)
+     - 0.000
+     - +0.056 (fast, extracted)
+     - 0
+     - 
+     - 0.975
+     - :doc:`signoff`
+   * - release sign-off with the faster chip testbench, alone (rel9)
+     - 5746daf
+     - 1.0 to 1.2 rebuilds, full flow, GDS, sign-off with ``--release``,
+       own checks, unit benches, views
+     - +1.394 (extracted)
+     - 0.000
+     - +0.056 (fast, extracted)
+     - 0
+     - 0
+     - 0.975
+     - :doc:`signoff`

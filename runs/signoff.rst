@@ -6,9 +6,11 @@ Release 2.0
 
 Release 2.0 is built from the RTL by the full flow and signed off with
 ``signoff/pyrite.toml`` (``pyrite``): run rel7, from a clean clone of
-commit 7e6639c, ended in SIGNOFF PASS with ``--release``. Its DEF came out
-the same in every build of the same inputs (sha256 ``fb6038a9…22e33bed``
-in two separate worktrees and in the release clones of rel6 and rel7).
+commit 7e6639c, ended in SIGNOFF PASS with ``--release``, and so did run
+rel9 from a clean clone of commit 5746daf, whose chip testbench is cheaper
+per clock edge. Its DEF came out the same in every build of the same inputs
+(sha256 ``fb6038a9…22e33bed`` in two separate worktrees and in the release
+clones of rel6, rel7, rel8 and rel9).
 The runs:
 
 - try1, a whole run on the first routed 2.0 layout, whose bank aim of
@@ -103,6 +105,39 @@ The runs:
   which took 98 minutes, beside extra20; the machine's memory in use
   peaked at about 40 GB of 47. ``make views views-open`` followed
   (``runs/views.rst``). Its figures equal those of rec20.
+- extra21, the kit's extra rules on rel7's own GDS, was stopped after 24
+  minutes without a verdict, once the chip testbench changed and a new
+  release run was due; it decided nothing.
+- rel8, the release run of commit 5746daf, which changes the chip
+  testbench (its waits on its own state share one event, and the camera
+  drives at the falling edge of a pixel clock with a 10 ns high phase) and
+  adds the own check ``pclk``. Its bench check took 57 s beside CI and the
+  extra rules of the run extra22 on its GDS, started once the bench was
+  done. 24 checks had passed when the machine ran out of memory while
+  drc, lvs, mutants and gate simulation ran, and the operating system ended the sign-off's Python process
+  (19 GB) and the make with it. extra22 was stopped too. The extra rules
+  must not run beside a release run on this machine.
+- rel9, the same release run alone: a clean clone of commit 5746daf
+  beside the lock, with an empty ``build/``, ``make -j2 signoff
+  SIGNOFF_FLAGS=--release``, 88 minutes. The three earlier DEFs matched
+  their sha256 and the 2.0 DEF hashed to ``fb6038a9…22e33bed`` again; its
+  GDS (``b3cb11fc…dd40667``) is equal to rel6's by ``strmcmp`` (exit 0),
+  so extra20 and the strict antenna deck count for it as for rel7::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  bench        15 of 15 items passed, 89 s
+              note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+      PASS  mutants      2 of 2 items passed, 1779 s
+      PASS  gatesim      20 of 20 items passed, 1850 s
+      PASS  lvs          24 of 24 items passed, 3337 s
+      PASS  drc          3 of 3 items passed, 3523 s
+      PASS  faults       21 of 21 items passed, 846 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS pyrite: 32 passed; not applicable: rebuilt, levels
+
+  The own checks, ``pclk`` among them, and the unit benches passed after
+  it in the same make, and ``make views views-open`` passed after that.
+  Its figures equal those of rec20 and rel7.
 
 Release 1.2
 -----------

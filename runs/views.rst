@@ -13,7 +13,8 @@ Release 2.0
 After the release run rel7 (commit 7e6639c), ``make views views-open``
 built and opened every view of the 2.0 layout in ``build/full/views``
 from its clean clone, in 9 minutes, as after rel6 (commit 5dce09a) on the
-same layout. Each timing session read 627 outputs that drive no
+same layout, and again after rel9 (commit 5746daf) in 8 minutes with the
+same slacks. Each timing session read 627 outputs that drive no
 load and have no wire: the 624 spare outputs and the unloaded revision
 tie cells ``u_rev0_lo``, ``u_rev1_lo`` and ``u_rev2_hi``. The slacks read
 from the views equal the sign-off's: ``func`` setup +1.394 ns at the slow
