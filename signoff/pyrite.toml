@@ -100,6 +100,11 @@ says = "under 1.00 ns"
 patch = "tests/faults/spi_decode_unarmed.patch"
 fails = "bench:run/test=resets"
 
+# Output clock divider without its reset, so vout_pclk runs on while rst_n is low
+[[fault]]
+patch = "tests/faults/vout_divider_no_reset.patch"
+fails = "bench:run/test=resets"
+
 # R2: BIST start taken in mid-frame
 [[fault]]
 patch = "tests/faults/bist_start_mid_frame.patch"

@@ -127,16 +127,47 @@ module pyr_tb;
 
     string       test_name = "workload";
     string       waiting_for = "";
-    real         clk_period = 11.428;
+    real         clk_period = core_period();
     real         pclk_period = 50.0;
 
     // CLOCKS
+    // The core clock starts 1 ps late and its period is rounded to 4 ps, so its edges fall on odd picoseconds
+    // and every input change on an even one. No input then shares a time step with a clk edge, and no verdict
+    // depends on the order in which the simulator runs the bench and the clocked logic. A wait that ends on a
+    // chip output ends on a clk edge, so it is followed by EDGE_CLEAR before the bench drives anything.
+    localparam real EDGE_CLEAR = 0.001;
+
+    // The period is read where it is declared, so that every initial block sees it at time zero.
+    function automatic real core_period();
+        real period = 11.428;
+        void'($value$plusargs("period_ns=%f", period));
+        return real'(4 * longint'($floor(period * 250.0 + 0.5))) / 1000.0;
+    endfunction
+
+    function automatic longint picoseconds(real time_ns);
+        return longint'($floor(time_ns * 1000.0 + 0.5));
+    endfunction
+
     initial begin
-        void'($value$plusargs("period_ns=%f", clk_period));
         clk = 1'b0;
+        #(EDGE_CLEAR);
         forever begin
             #(clk_period / 2.0);
             clk = ~clk;
+        end
+    end
+
+    function automatic bit on_clk_edge(real time_ns);
+        longint offset;
+        offset = picoseconds(time_ns) - picoseconds(EDGE_CLEAR);
+        return offset > 0 && offset % picoseconds(clk_period / 2.0) == 0;
+    endfunction
+
+    // INPUT TIMING
+    always @(rst_n or freeze or test_mode or scan_en or spi_sclk or spi_cs_n or spi_mosi or vin_pclk or vin_fv
+             or vin_lv or vin_data) begin
+        if (on_clk_edge($realtime)) begin
+            fail("bench timing: an input changed in the time step of a clk edge");
         end
     end
 
@@ -158,7 +189,9 @@ module pyr_tb;
 
     // rising edges of clk up to a time
     function automatic longint cycles_at(real time_ns);
-        return longint'($floor((time_ns - clk_period / 2.0) / clk_period + 1.0e-6)) + 1;
+        longint offset;
+        offset = picoseconds(time_ns) - picoseconds(EDGE_CLEAR) - picoseconds(clk_period / 2.0);
+        return (offset < 0) ? 0 : offset / picoseconds(clk_period) + 1;
     endfunction
 
     // EXPECTED CORRECTION
@@ -227,6 +260,7 @@ module pyr_tb;
             if (spi_hold_for_irq && clocks == 32 && i == 15) begin
                 waiting_for = "irq with spi_sclk held high";
                 wait (irq === 1'b1);
+                #(EDGE_CLEAR);
                 waiting_for = "";
             end
             if (spi_early_cs && i == clocks - 1) begin
@@ -539,6 +573,10 @@ module pyr_tb;
     function automatic void set_pixel_clock(real period);
         real slot_period;
 
+        // half periods of whole even picoseconds keep the camera off the core clock's edges
+        if (picoseconds(period) % 4 != 0) begin
+            fail($sformatf("bench timing: pixel clock period %0.3f ns is not a multiple of 4 ps", period));
+        end
         pclk_period = period;
         segment = (segment + 1) % 4;
         slot_period = 4.0 * clk_period;
@@ -828,8 +866,9 @@ module pyr_tb;
         end else begin
             waiting_for = what;
             wait (irq === 1'b1);
-            waiting_for = "";
             irq_cycle = cycles_at($realtime);
+            #(EDGE_CLEAR);
+            waiting_for = "";
         end
     endtask
 

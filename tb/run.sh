@@ -5,11 +5,11 @@ cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/tb}
 rtl_dir=${RTL_DIR:-}
 design=${DESIGN_FILE:-design.json}
-period=11.428
 
 # SOURCES AND RUNS
-# The RTL, the bench files and the runs come from the design file, so that the sign-off command and this script
-# build and run the same bench. RTL_DIR puts another copy of the same RTL files in place of the design's.
+# The RTL, the bench files, the runs and the core period come from the design file, so that the sign-off command
+# and this script build and run the same bench. RTL_DIR puts another copy of the same RTL files in place of the
+# design's. As in sign-off, the bench runs at the period of the design's first clock.
 if ! listing=$(python3 - "$design" "$rtl_dir" <<'EOF'
 import json
 import os
@@ -24,6 +24,7 @@ for name in data["bench"]["files"]:
     print("bench", name)
 for entry in data["bench"]["plusargs"]:
     print("run", entry)
+print("period", float(data["clocks"][0]["period_ns"]))
 EOF
 ); then
     echo "cannot read the files and runs from $design"
@@ -34,11 +35,13 @@ fi
 rtl_files=()
 bench_files=()
 all_runs=()
+period=""
 while read -r kind value; do
     case "$kind" in
         rtl) rtl_files+=("$value") ;;
         bench) bench_files+=("$value") ;;
         run) all_runs+=("$value") ;;
+        period) period=$value ;;
     esac
 done <<< "$listing"
 
