@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import os
 import re
 import shlex
@@ -105,6 +106,19 @@ def rtl_files():
         raise CheckError(f"cannot read the RTL file list from {DESIGN} ({error})")
 
 
+# The benches take the core clock period from the design's first clock.
+def core_period():
+    try:
+        design = json.loads((ROOT / DESIGN).read_text())
+        clock = design["clocks"][0]
+        period = float(clock["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise CheckError(f"cannot read the core clock period from {DESIGN} ({error})")
+    if clock.get("port") != "clk" or not (math.isfinite(period) and period > 0.0):
+        raise CheckError(f"the first clock of {DESIGN} is not clk with a positive period ({clock})")
+    return period
+
+
 # The expected silicon revision stands in a file of the release, which the design file lists among the bench files.
 REVISION_FILE = "pyr_release_pkg.sv"
 
@@ -173,7 +187,7 @@ def bad_netlist(netlist, folder):
 
 
 def file_list(check, folder, bad, netlist):
-    defines = ["`define FUNCTIONAL"]
+    defines = ["`define FUNCTIONAL", f"`define PYR_CORE_PERIOD_NS {core_period()!r}"]
     if netlist:
         defines.append("`define PYR_NETLIST")
     header = folder / "defines.svh"
@@ -290,7 +304,8 @@ def main():
     parser.add_argument("--bad", action="store_true", help="run on a copy of the design with the check's known fault")
     parser.add_argument("--netlist", nargs="?", const=DEFAULT_NETLIST, default=None,
                         help=f"run the reset check on a netlist (default {DEFAULT_NETLIST})")
-    parser.add_argument("--design", default=DESIGN, help=f"design file with the RTL list (default {DESIGN})")
+    parser.add_argument("--design", default=DESIGN,
+                        help=f"design file with the RTL list and the core clock (default {DESIGN})")
     parser.add_argument("--tree", default=TREE, help="folder that holds the benches' tb/ (default the project)")
     parser.add_argument("--sim", help="simulator command with @TOP@ and @FILES@, instead of the environment's")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run (default 600)")

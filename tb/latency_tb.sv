@@ -60,7 +60,8 @@ module latency_tb;
     localparam logic [15:0] ERROR_BITS = 16'h0018;  // fifo_overflow, frame_error
 
     // TIMING
-    localparam real CLK_PERIOD = 11.428;
+    localparam real CLK_PERIOD = real'(4 * longint'($floor(`PYR_CORE_PERIOD_NS * 250.0 + 0.5))) / 1000.0;
+    localparam real EDGE_CLEAR = 0.001;
     localparam real SPI_HALF = 50.0;
     localparam real SPI_GAP = 1000.0;
     localparam real RESET_TO_SPI = 100.0;
@@ -89,8 +90,12 @@ module latency_tb;
     endfunction
 
     // CLOCKS
+    // The core clock starts 1 ps late and its period is rounded to 4 ps, so its edges fall on odd picoseconds
+    // and every input change on an even one. No input then shares a time step with a clk edge, and no result
+    // depends on the order in which the simulator runs the bench and the clocked logic.
     initial begin
         clk = 1'b0;
+        #(EDGE_CLEAR);
         forever begin
             #(CLK_PERIOD / 2.0);
             clk = ~clk;
@@ -102,6 +107,24 @@ module latency_tb;
         forever begin
             #(pclk_period / 2.0);
             vin_pclk = ~vin_pclk;
+        end
+    end
+
+    // INPUT TIMING
+    function automatic longint picoseconds(real time_ns);
+        return longint'($floor(time_ns * 1000.0 + 0.5));
+    endfunction
+
+    function automatic bit on_clk_edge(real time_ns);
+        longint offset;
+        offset = picoseconds(time_ns) - picoseconds(EDGE_CLEAR);
+        return offset > 0 && offset % picoseconds(CLK_PERIOD / 2.0) == 0;
+    endfunction
+
+    always @(rst_n or freeze or test_mode or scan_en or spi_sclk or spi_cs_n or spi_mosi or vin_pclk or vin_fv
+             or vin_lv or vin_data) begin
+        if (on_clk_edge($realtime)) begin
+            fail("bench timing: an input changed in the time step of a clk edge");
         end
     end
 

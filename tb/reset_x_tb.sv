@@ -236,20 +236,30 @@ module reset_x_tb;
     );
 
     // TIMING
-    localparam real CLK_PERIOD = 11.428;
+    localparam real CLK_PERIOD = real'(4 * longint'($floor(`PYR_CORE_PERIOD_NS * 250.0 + 0.5))) / 1000.0;
+    localparam real EDGE_CLEAR = 0.001;
     localparam real PCLK_PERIOD = 50.0;
     localparam real POWER_UP = 20.0;
-    localparam real RESET_WIDTH = 600.0;         // 52 core and 12 pixel clocks
+    localparam real RESET_WIDTH = 600.0;         // 12 pixel clocks and over 50 core clocks
     localparam real RESET_TO_ACCESS = 100.0;     // least time from rst_n rising to the first SPI frame
     localparam int  IDLE_CYCLES = 3000;          // store initialization is 1,920 of them
     localparam int  SELECT_CYCLES = 8;
     localparam int  RESET_SAMPLES = 4;
 
+    // About a quarter period, but odd in picoseconds, so that the samples and the drives after them fall on
+    // even picoseconds between the clk edges.
+    localparam real SAMPLE_DELAY = real'(2 * longint'($floor(CLK_PERIOD * 125.0)) + 1) / 1000.0;
+
+    // CLOCKS
+    // Both clocks start at POWER_UP. The core clock's edges follow 1 ps later, and its period is rounded to 4 ps,
+    // so they fall on odd picoseconds. Every input changes on an even one, so no input shares a time step with a
+    // clk edge and no sample depends on the order in which the simulator runs the bench and the clocked logic.
     bit clocks_on = 1'b0;
 
     initial begin
         wait (clocks_on);
         clk = 1'b0;
+        #(EDGE_CLEAR);
         forever begin
             #(CLK_PERIOD / 2.0);
             clk = ~clk;
@@ -262,6 +272,26 @@ module reset_x_tb;
         forever begin
             #(PCLK_PERIOD / 2.0);
             vin_pclk = ~vin_pclk;
+        end
+    end
+
+    // INPUT TIMING
+    int inputs_on_edge = 0;
+
+    function automatic longint picoseconds(real time_ns);
+        return longint'($floor(time_ns * 1000.0 + 0.5));
+    endfunction
+
+    function automatic bit on_clk_edge(real time_ns);
+        longint offset;
+        offset = picoseconds(time_ns) - picoseconds(POWER_UP + EDGE_CLEAR);
+        return offset > 0 && offset % picoseconds(CLK_PERIOD / 2.0) == 0;
+    endfunction
+
+    always @(rst_n or freeze or test_mode or scan_en or spi_sclk or spi_cs_n or spi_mosi or vin_pclk or vin_fv
+             or vin_lv or vin_data) begin
+        if (on_clk_edge($realtime)) begin
+            inputs_on_edge++;
         end
     end
 
@@ -493,12 +523,12 @@ module reset_x_tb;
     endtask
 
     // SAMPLING
-    // Samples fall a quarter period after each rising clk edge, when the gated clocks show their enables.
+    // Samples fall about a quarter period after each rising clk edge, when the gated clocks show their enables.
     task automatic sample_cycles(input string phase, input int cycles);
         phase_name = phase;
         repeat (cycles) begin
             @(posedge clk);
-            #(CLK_PERIOD / 4.0);
+            #(SAMPLE_DELAY);
             sample_all();
         end
     endtask
@@ -541,6 +571,9 @@ module reset_x_tb;
             $display("RESET_X FAIL: %0d of %0d probes unknown%s", bad, order.size(), (flops_watched == 0) ? "" :
                      $sformatf(", %0d of %0d register cells unknown", flop_unknown.size(), flops_watched));
             $error("unknown control signals after reset");
+        end else if (inputs_on_edge > 0) begin
+            $display("RESET_X FAIL: bench timing: %0d input changes in the time step of a clk edge", inputs_on_edge);
+            $error("input changed on a clk edge");
         end else begin
             $display("RESET_X PASS: %s", figures);
         end
@@ -565,7 +598,7 @@ module reset_x_tb;
         #(RESET_WIDTH - RESET_SAMPLES * CLK_PERIOD);
         sample_cycles("reset", RESET_SAMPLES);
         wait (clk === 1'b0);
-        #(CLK_PERIOD / 4.0);
+        #(SAMPLE_DELAY);
         rst_n = 1'b1;
 
         #(RESET_TO_ACCESS);
