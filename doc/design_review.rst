@@ -292,7 +292,9 @@ Found after release 2.0
 A trial copy of the chip testbench, built to measure where its run time
 goes, stopped ``vin_pclk`` while the camera was held. It found one fault
 of the video input that every release carries, which the own check
-``pclk`` now simulates after each kind of reset and a BIST.
+``pclk`` now simulates after each kind of reset and a BIST. A trial of
+the chip testbench at a 10.0 ns core period found a fault of the bench
+itself (V2).
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +322,18 @@ of the video input that every release carries, which the own check
      - own check ``pclk`` (``tests/pclk/pclk_tb.sv``, 39 cases on the
        2.0 RTL, ``runs/own_checks.rst``); before it, a trial bench, not
        committed, with 114,278 pixel errors in the ``learning`` run
+   * - V2
+     - At a 10.0 ns core period every pixel clock edge, camera drive and
+       SPI edge after an interrupt falls in the time step of a clk edge,
+       and the simulator's order of processes decides the outcome. Run
+       ``resets`` counts one ``vout_pclk`` edge in a reset, and
+       ``bist_frozen``, ``learning`` and ``learn_control`` read wrong
+       search results. The chip passes with the clock 1 ps ahead of the
+       bench's grid and 1 ps behind it.
+     - serious
+     - The benches' core clock starts 1 ps late with its period rounded
+       to 4 ps, so no input changes in the time step of a clk edge, and
+       each bench fails a run in which one does. The own simulation
+       checks take the period from the design file.
+     - every chip testbench run at 10.0 and 11.428 ns; fault
+       ``vout_divider_no_reset`` (``runs/bench_period.rst``)

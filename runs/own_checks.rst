@@ -76,6 +76,18 @@ give them from this run. At 400 and 1,000 ns a probe copy of the bench,
 not committed, saw the BIST taken 142 and 751 ns before the frame's last
 pixel reached the FIFO; the pixel still came out.
 
+Core period
+-----------
+
+The simulation checks (``reset``, ``latency``, ``sumstore`` and ``pclk``)
+take the core period from the design file's first clock, which
+``scripts/sim_checks.py`` passes to the benches as a define; a bench built
+without it does not compile, and a design file without the clock fails the
+check. The core clock starts 1 ps late with its period rounded to 4 ps, so
+no input of the chip changes in the time step of a clk edge, and each bench
+fails a run in which one does. All four passed at 11.428 and 10.0 ns, and
+each broken input failed at both (``runs/bench_period.rst``).
+
 Release 1.1
 -----------
 

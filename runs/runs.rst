@@ -238,3 +238,14 @@ ideal clocks.
      - 0
      - 0.975
      - :doc:`signoff`
+   * - chip testbench at 10.0 and 11.428 ns, sign-off bench check (bp0,
+       bp11, bp10) and CI checks with mutants (so11)
+     - 30a0773, baa944f
+     - RTL simulation only, every run passing at both periods
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench_period`
