@@ -104,6 +104,17 @@ Broken inputs
 - The own simulation checks' broken inputs failed at both periods with
   their usual messages.
 
+The sign-off command's fault check (``--only faults``, run faults23 on
+commit 186290d with the layout of rel9) passed 20 of 20 faults, the two
+release-only faults aside. The new fault failed its run as planted::
+
+   run/test=resets: BENCH FAIL: 2 errors in run resets, after: ERROR at 29.435 us:
+   reset in the first line: vout_pclk gave 4 rising edges during a 200 ns reset
+
+CI (``bash .ci/run`` with an empty ``HOME`` on a clean clone of 186290d,
+run ci29) passed, with the own simulation checks giving the verdict lines
+of the table below at 11.428 ns.
+
 Own simulation checks
 ---------------------
 
