@@ -309,11 +309,12 @@ def fit(n, Sy, St, Syy, Syt, det_thr):
     """Slope a (Q2.14) and intercept b (Q.2) of one pixel's fit, or None for n = 0."""
     if n == 0:
         return None
-    det = n * Syy - Sy * Sy
-    cov = n * Syt - Sy * St
+    ridge = n * det_thr * 65536
+    det = n * Syy - Sy * Sy + ridge
+    cov = n * Syt - Sy * St + ridge
 
-    # A zero determinant takes the offset-only branch even with DET_THR = 0, to avoid a division by zero.
-    if det > 0 and det >= det_thr * 65536:
+    # Only a zero determinant with DET_THR = 0 takes the offset-only branch, to avoid a division by zero.
+    if det > 0:
         a = (cov * 16384) // det
         a = min(max(a, 8192), 24576)
         b = (St * 16384 - a * Sy) // (n * 16384)
@@ -404,7 +405,7 @@ class Chip:
     """
 
     def __init__(self, lanes=16, nframes=4, step=256, motion_thr=8, peak_thr=16,
-                 det_thr=16, learn_en=True, norm_en=True):
+                 det_thr=1024, learn_en=True, norm_en=True):
         if not 8 <= lanes <= 24:
             raise ValueError("lanes outside 8..24")
         self.lanes = lanes

@@ -85,3 +85,34 @@ def edge_frames(seed, x_move=10.0, y_move=0.0, pattern=None, noise=0.0):
     previous = cut_frame(scene, x, y, pattern, noise, seed)
     current = cut_frame(scene, x + x_move, y + y_move, pattern, noise, seed + 1)
     return previous, current
+
+
+def blurred_noise_scene(seed, size=512, low=1000.0, high=7000.0):
+    """Uniform noise on a square that wraps at its edges, blurred by three passes of a 5x5 box, spanning low..high."""
+    field = np.random.default_rng(seed).uniform(size=(size, size))
+    for _ in range(3):
+        field = sum(np.roll(field, (dy, dx), axis=(0, 1)) for dy in range(-2, 3) for dx in range(-2, 3)) / 25.0
+    field -= field.min()
+    return low + (high - low) * field / field.max()
+
+
+def sample_wrapped(scene, x, y):
+    """Bilinear view of a scene that wraps at its edges, with frame pixel (0, 0) at scene position (x, y)."""
+    rows = y + np.arange(HEIGHT)[:, None]
+    columns = x + np.arange(WIDTH)[None, :]
+    top = np.floor(rows).astype(int)
+    left = np.floor(columns).astype(int)
+    fy = rows - top
+    fx = columns - left
+    height, width = scene.shape
+    top0, top1 = top % height, (top + 1) % height
+    left0, left1 = left % width, (left + 1) % width
+    return ((1 - fx) * (1 - fy) * scene[top0, left0] + fx * (1 - fy) * scene[top0, left1]
+            + (1 - fx) * fy * scene[top1, left0] + fx * fy * scene[top1, left1])
+
+
+def sensor_frame(radiance, pattern, noise, rng):
+    """Raw 14-bit frame of a radiance map through the fixed pattern, with temporal noise drawn from rng."""
+    gain, offset = pattern
+    raw = gain * radiance + offset + noise * rng.standard_normal((HEIGHT, WIDTH))
+    return np.clip(np.rint(raw), 0, RAW_MAX).astype(np.int64)

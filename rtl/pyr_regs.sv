@@ -117,7 +117,7 @@ module pyr_regs #(
             step_q <= 9'd256;
             motion_thr_q <= 16'd8;
             peak_thr_q <= 16'd16;
-            det_thr_q <= 16'd16;
+            det_thr_q <= 16'd1024;
         end else if (wr_valid) begin
             case (wr_addr)
                 ADDR_CTRL: begin

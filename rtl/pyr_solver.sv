@@ -85,8 +85,8 @@ module pyr_solver (
     logic [3:0]   count_q;
     logic [19:0]  sum_y_q;
     logic [19:0]  sum_t_q;
-    logic [35:0]  sum_yy_q;
-    logic [35:0]  sum_yt_q;
+    logic [36:0]  sum_yy_q;             // with the ridge term DET_THR * 65536
+    logic [36:0]  sum_yt_q;
 
     // COEFFICIENTS OF THE PIXEL
     logic [15:0]  gain_q;
@@ -202,7 +202,7 @@ module pyr_solver (
     assign step_used = (step == 9'd0) ? 9'd1 : (step[8] ? 9'd256 : step);
     assign slope_delta = {1'b0, slope_q} - 16'd16384;
     assign slope_scaled = 15'd16384 + acc0_q[22:8];
-    assign det_enough = !acc0_q[W-1] && (acc0_q != '0) && ((acc0_q[W-2:32] != '0) || (acc0_q[31:16] >= det_thr));
+    assign det_enough = !acc0_q[W-1] && (acc0_q != '0);
 
     always_comb begin
         if (quotient_q[14:0] < 15'd8192) begin
@@ -502,8 +502,10 @@ module pyr_solver (
                         count_q <= sum_rdata[3:0];
                         sum_y_q <= sum_rdata[23:4];
                         sum_t_q <= sum_rdata[43:24];
-                        sum_yy_q <= sum_rdata[79:44];
-                        sum_yt_q <= sum_rdata[115:80];
+                        // DET_THR * 65536 added to Syy and Syt puts the ridge term n * DET_THR * 65536 into
+                        // both the determinant and the covariance, which pulls the slope toward one.
+                        sum_yy_q <= {1'b0, sum_rdata[79:44]} + {5'd0, det_thr, 16'd0};
+                        sum_yt_q <= {1'b0, sum_rdata[115:80]} + {5'd0, det_thr, 16'd0};
                         sum_men_q <= 1'b1;
                         sum_wen_q <= 1'b1;
                         acc0_q <= '0;

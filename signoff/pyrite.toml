@@ -115,9 +115,9 @@ fails = "bench:run/test=bist"
 patch = "tests/faults/bist_start_short_blanking.patch"
 fails = "bench:run/test=bist"
 
-# R3: full fit below the determinant threshold
+# R3 and V3: fit without the ridge term
 [[fault]]
-patch = "tests/faults/solver_no_det_threshold.patch"
+patch = "tests/faults/solver_no_ridge.patch"
 fails = "bench:run/test=learning"
 
 # R4: banks clocked with their registers, not ahead of them

@@ -1086,7 +1086,7 @@ module pyr_tb;
         reg_expect(REG_STEP, 16'h0100, "reset value");
         reg_expect(REG_MOTION_THR, 16'h0008, "reset value");
         reg_expect(REG_PEAK_THR, 16'h0010, "reset value");
-        reg_expect(REG_DET_THR, 16'h0010, "reset value");
+        reg_expect(REG_DET_THR, 16'h0400, "reset value");
         reg_expect(REG_SHIFT_X, 16'h0000, "reset value");
         reg_expect(REG_SHIFT_Y, 16'h0000, "reset value");
         reg_expect(REG_SAD_HI, 16'h0000, "reset value");
@@ -1144,7 +1144,7 @@ module pyr_tb;
         reg_write(REG_STEP, 16'h0100);
         reg_write(REG_MOTION_THR, 16'h0008);
         reg_write(REG_PEAK_THR, 16'h0010);
-        reg_write(REG_DET_THR, 16'h0010);
+        reg_write(REG_DET_THR, 16'h0400);
         reg_write(REG_CTRL, CTRL_NORM);
 
         // the bench formula against the model

@@ -119,7 +119,8 @@ def learning():
 
     gain = chip.gain[:pm.BAND_ROWS]
     offset = chip.offset[:pm.BAND_ROWS]
-    assert np.all(gain == pm.GAIN_ONE), "flat band must take the offset-only branch"
+    # the ridge holds the slope of a flat band at one, but for the floor of a slope just below it
+    assert np.all(np.abs(gain - pm.GAIN_ONE) <= 1), "flat band gains must stay at one"
     # row 0 and the last two columns have no valid target at this motion
     assert np.all(offset[0] == 0) and np.all(offset[:, 158:] == 0)
     assert np.count_nonzero(offset[1:, :158]) > 1500

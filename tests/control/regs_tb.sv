@@ -125,7 +125,7 @@ module regs_tb;
         expect_reg("STEP", 7'h06, 16'h0100);
         expect_reg("MOTION_THR", 7'h07, 16'd8);
         expect_reg("PEAK_THR", 7'h08, 16'd16);
-        expect_reg("DET_THR", 7'h09, 16'd16);
+        expect_reg("DET_THR", 7'h09, 16'd1024);
         expect_reg("SHIFT_X", 7'h0A, 16'h0000);
         expect_reg("SAD_LO", 7'h0D, 16'h0000);
         expect_reg("FRAMES", 7'h0E, 16'h0000);

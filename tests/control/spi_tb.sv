@@ -198,7 +198,7 @@ module spi_tb;
         expect_read("STEP", 7'h06, 16'h0100);
         expect_read("MOTION_THR", 7'h07, 16'h0008);
         expect_read("PEAK_THR", 7'h08, 16'h0010);
-        expect_read("DET_THR", 7'h09, 16'h0010);
+        expect_read("DET_THR", 7'h09, 16'h0400);
         expect_read("COEF_CTRL", 7'h11, 16'h8000);
         expect_read("unlisted 0x1F", 7'h1F, 16'h0000);
         expect_read("unlisted 0x7F", 7'h7F, 16'h0000);
@@ -219,7 +219,7 @@ module spi_tb;
         writes_before = write_count;
         frame({8'd0, 1'b0, 7'h09, 16'hAAAA} >> 4, 20, 1'b0, sampled);
         frame({8'd0, 1'b0, 7'h09, 16'h5555} >> 1, 23, 1'b1, sampled);
-        expect_read("DET_THR after cut frames", 7'h09, 16'h0010);
+        expect_read("DET_THR after cut frames", 7'h09, 16'h0400);
         check("writes from cut frames", 16'(write_count - writes_before), 16'd0);
 
         // A longer write frame still writes once

@@ -11,7 +11,7 @@ module tb_solver;
     logic         abort = 1'b0;
     logic [3:0]   band = '0;
     logic [8:0]   step = 9'd256;
-    logic [15:0]  det_thr = 16'd16;
+    logic [15:0]  det_thr = 16'd1024;
     logic         freeze = 1'b0;
     logic         busy;
     logic         done;
@@ -180,7 +180,7 @@ module tb_solver;
     int path_count [PATHS];
 
     function automatic logic [31:0] solve_ref(input logic [127:0] word, input logic [31:0] old,
-                                              input int step_reg, input int threshold);
+                                              input int step_reg, input int ridge_reg);
         longint raw;
         longint n;
         longint sy;
@@ -204,9 +204,9 @@ module tb_solver;
         g = longint'(old[15:0]);
         o = longint'($signed(old[31:16]));
         step_used = limit(longint'(step_reg), 1, 256);
-        det = n * syy - sy * sy;
-        cov = n * syt - sy * st;
-        if ((det >= longint'(threshold) * 65536) && (det > 0)) begin
+        det = n * syy - sy * sy + n * longint'(ridge_reg) * 65536;
+        cov = n * syt - sy * st + n * longint'(ridge_reg) * 65536;
+        if (det > 0) begin
             raw = floor_div(cov * 16384, det);
             path_count[PATH_SLOPE_HIGH] += int'(raw > 24576);
             path_count[PATH_SLOPE_LOW] += int'(raw < 8192);
@@ -427,7 +427,7 @@ module tb_solver;
         pulse(0);
         wait_done(name, cycles);
         check_band(name, band_index, 0, PIXELS - 1);
-        $display("%s: band %0d step %0d threshold %0d, %0d cycles, %0d a pixel", name, band_index,
+        $display("%s: band %0d step %0d det_thr %0d, %0d cycles, %0d a pixel", name, band_index,
                  step, det_thr, cycles, cycles / PIXELS);
     endtask
 
@@ -530,12 +530,12 @@ module tb_solver;
         solve_band("step 100", 9, -1);
         step = 9'd0;
         det_thr = 16'd0;
-        solve_band("step 0, no threshold", 4, -1);
+        solve_band("step 0, no ridge", 4, -1);
         step = 9'd300;
         det_thr = 16'hffff;
-        solve_band("step 300, high threshold", 7, -1);
+        solve_band("step 300, largest ridge", 7, -1);
         step = 9'd256;
-        det_thr = 16'd16;
+        det_thr = 16'd1024;
         solve_band("flat", 2, 1);
         grant_percent = 100;
         solve_band("fitted, free port", 5, 7);

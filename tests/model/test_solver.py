@@ -11,10 +11,18 @@ TWO_FRAMES = (2, 12000, 12400, 80000000, 82800000)
 # SINGLE PIXEL
 
 def test_full_fit_by_hand():
+    # With DET_THR = 0 there is no ridge term.
     # det = 2 * 80e6 - 12000^2 = 16e6, cov = 2 * 82.8e6 - 12000 * 12400 = 16.8e6
     # a = floor(16.8e6 * 16384 / 16e6) = floor(17203.2)
     # b = floor((12400 * 16384 - 17203 * 12000) / 32768) = floor(-99.93)
-    assert pm.fit(*TWO_FRAMES, 16) == (17203, -100)
+    assert pm.fit(*TWO_FRAMES, 0) == (17203, -100)
+
+
+def test_ridge_by_hand():
+    # DET_THR = 16 adds r = 2 * 16 * 65536 = 2,097,152 to det and cov
+    # a = floor(18,897,152 * 16384 / 18,097,152) = floor(17108.27)
+    # b = floor((12400 * 16384 - 17108 * 12000) / 32768) = floor(-65.14)
+    assert pm.fit(*TWO_FRAMES, 16) == (17108, -66)
 
 
 @pytest.mark.parametrize("g, o, step, expected", [
@@ -25,7 +33,7 @@ def test_full_fit_by_hand():
     (65000, 32767, 256, (65535, 32767)),   # floor(68249.4), floor(34404.9) - 100
 ])
 def test_update_by_hand(g, o, step, expected):
-    assert pm.solve_pixel(*TWO_FRAMES, g, o, step, 16) == expected
+    assert pm.solve_pixel(*TWO_FRAMES, g, o, step, 0) == expected
 
 
 def test_slope_limits():
@@ -34,23 +42,26 @@ def test_slope_limits():
     assert pm.fit(2, 12000, 12000, 80000000, 64000000, 16) == (8192, 3000)
 
 
-def test_offset_only_below_threshold():
-    # y = 6000, 6001 gives det = 1
+def test_ridge_holds_slope_of_small_range():
+    # y = 6000, 6001 and t = 6400, 6403 give det = 1 and cov = 3, a slope of 3 without the ridge
     sums = (2, 12001, 12803, 6000 ** 2 + 6001 ** 2, 6000 * 6400 + 6001 * 6403)
+    assert pm.fit(*sums, 0) == (24576, -2600)
     assert pm.fit(*sums, 16) == (16384, 401)
     assert pm.solve_pixel(*sums, 23456, -700, 256, 16) == (23456, -299)
-    assert pm.fit(2, 12001, 11998, 6000 ** 2 + 6001 ** 2, 0, 16)[1] == -2   # floor(-3 / 2)
+    assert pm.fit(2, 12001, 11998, 6000 ** 2 + 6001 ** 2, 6000 * 5999 + 6001 * 5999, 16)[1] == -2   # floor(-3 / 2)
 
 
-def test_threshold_boundary():
-    # y = 7488 and 8512 give det = 4 * 512^2 = 1,048,576, exactly DET_THR = 16,
-    # and t = 7232 and 8768 a slope of 1.5
+def test_ridge_weight():
+    # y = 7488 and 8512 give det = 4 * 512^2 = 1,048,576 and t = 7232 and 8768 a slope of 1.5.
+    # DET_THR = 8 adds r = det, so a = (1.5 det + det) / (2 det) = 1.25.
     sums = (2, 2 * 8000, 2 * 8000, 2 * 8000 ** 2 + 2 * 512 ** 2, 2 * 8000 ** 2 + 3 * 512 ** 2)
-    assert pm.fit(*sums, 16) == (24576, -4000)
-    assert pm.fit(*sums, 17) == (16384, 0)
+    assert pm.fit(*sums, 0) == (24576, -4000)
+    assert pm.fit(*sums, 8) == (20480, -2000)
+    # DET_THR = 1024 adds r = 128 det: a = floor(16384 * 129.5 / 129), b = floor(16000 * (16384 - 16447) / 32768)
+    assert pm.fit(*sums, 1024) == (16447, -31)
 
 
-def test_zero_determinant_with_zero_threshold():
+def test_zero_determinant_with_zero_ridge():
     assert pm.fit(2, 10000, 10400, 2 * 5000 ** 2, 2 * 5000 * 5200, 0) == (16384, 200)
 
 
@@ -102,7 +113,7 @@ def test_border_pixels_without_targets_keep_coefficients():
     assert (new_offset[:12, :157] != -100).any()
 
 
-def test_flat_scene_takes_offset_only_at_two_frames():
+def test_flat_scene_keeps_unit_gains_at_two_frames():
     view = scene.flat_scene(4)
     pattern = scene.fixed_pattern(4)
     gain = np.full((pm.HEIGHT, pm.WIDTH), 16384)
@@ -123,11 +134,13 @@ def test_flat_scene_takes_offset_only_at_two_frames():
     assert (counts[:, :158] == 2).all() and not counts[:, 158:].any()
     assert (n * Syy - Sy * Sy < 16 * 65536).all()
 
-    new_gain, new_offset = pm.solve(sums, gain, offset, 2, 256, 16)
-    assert (new_gain == gain).all()
+    # At the reset DET_THR the ridge holds the slope at one, but for the floor of a slope just below it, which
+    # raises the intercept by y / 16384 (about 2 Q.2 units here) above that of the offset-only fit.
+    new_gain, new_offset = pm.solve(sums, gain, offset, 2, 256, 1024)
+    assert (np.abs(new_gain - gain) <= 1).all()
     band = new_offset[24:36].reshape(-1)
     expected = np.where(n > 0, (St - Sy) // np.maximum(n, 1), 0)
-    assert (band == expected).all()
+    assert (np.abs(band - expected) <= 3).all()
     assert np.abs(band).max() > 100
 
 
