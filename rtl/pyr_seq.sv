@@ -137,7 +137,8 @@ module pyr_seq (
     assign take_bist = abortable && bist_request && !fv_level && fifo_empty;
     assign take_host = abortable && coef_write_req && !take_bist;
 
-    assign band_count_inc = band_count_q + 4'd1;
+    // The count saturates, so that a count held at N = 15 by a cleared learn_en still reaches N.
+    assign band_count_inc = (band_count_q == 4'd15) ? band_count_q : band_count_q + 4'd1;
 
     // NEXT STATE
     logic drop_capture;

@@ -668,6 +668,66 @@ module seq_tb;
         check("normalizations after learn_en cleared in the solve of band 9", norms, norms_before);
         check("capture requests with learn_en low", capture_reqs, captures_before);
 
+        // N = 15 WITH LEARN_EN CLEARED IN THE FIFTEENTH ACCUMULATION
+        // A BIST makes band 0 active again, so that it latches N = 15.
+        nframes = 4'd15;
+        while (fv_level) @(negedge clk);
+        bist_request = 1'b1;
+        wait_phase(8, 200);
+        wait_phase(0, 4 * BIST_CYCLES);
+        wait_phase(1, 200);
+        check("band with N = 15", int'(band), 0);
+        check("band_count with N = 15", int'(band_count), 0);
+
+        // fourteen accumulations
+        learn_en = 1'b1;
+        solved_before = solved;
+        accum_before = accum_dones;
+        waited = 0;
+        while (int'(band_count) != 14) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 60 * FRAME_CYCLES) begin
+                $fatal(1, "seq_tb: band_count %0d after %0d accumulations at N = 15", band_count,
+                       accum_dones - accum_before);
+            end
+        end
+        check("accumulations before the fifteenth", accum_dones - accum_before, 14);
+
+        // fifteenth accumulation
+        wait_phase(4, 6 * FRAME_CYCLES);
+        learn_en = 1'b0;
+        check("band_count in the fifteenth accumulation", int'(band_count), 14);
+        repeat (8000) @(negedge clk);
+        check("accumulations with learn_en cleared in the fifteenth", accum_dones - accum_before, 15);
+        check("band_count after the fifteenth accumulation", int'(band_count), 15);
+        check("phase after the fifteenth accumulation", int'(phase), 1);
+        check("bands solved with the count held at N = 15", solved, solved_before);
+
+        // The sixteenth accumulation finds the count at N and must solve band 0.
+        learn_en = 1'b1;
+        phase_log.delete();
+        solves_before = solves;
+        waited = 0;
+        while (accum_dones - accum_before < 16) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 6 * FRAME_CYCLES) begin
+                $fatal(1, "seq_tb: no sixteenth accumulation at N = 15");
+            end
+        end
+        wait_phase(1, 4 * SOLVE_CYCLES);
+        repeat (4) @(negedge clk);
+        expect_log("sixteenth accumulation at N = 15", "2 3 4 5 1 ");
+        check("solves after the sixteenth accumulation at N = 15", solves - solves_before, 1);
+        check("bands solved after the sixteenth accumulation at N = 15", solved - solved_before, 1);
+        if (solves > solves_before) begin
+            check("solved band at N = 15", solved_bands[solved_bands.size() - 1], 0);
+        end
+        check("band after the solve at N = 15", int'(band), 1);
+        check("band_count after the solve at N = 15", int'(band_count), 0);
+        nframes = 4'd2;
+
         // GATED CLOCKS SAW EVERY START
         check("corr starts taken", corr_starts_taken, corr_starts);
         check("solver starts taken", solver_starts_taken, solver_starts);
