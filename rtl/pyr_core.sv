@@ -114,9 +114,11 @@ module pyr_core #(
         .rst_out_n (vin_rst_n)
     );
 
+    // A soft reset clears the slot that the datapath sends, so the output registers take it at their own edge.
+    // Resetting them with the soft reset would change the outputs at a core edge, outside their output delay.
     pyr_reset_sync u_vout_reset (
         .clk       (vout_clk),
-        .rst_in_n  (domain_rst_n),
+        .rst_in_n  (rst_n),
         .test_mode (test_mode),
         .rst_out_n (vout_rst_n)
     );

@@ -6,7 +6,7 @@ module pyr_vout (
     output logic        div_clk,        // divided clock, to the test clock multiplexer
 
     input  logic        vclk,           // divided clock after the multiplexer
-    input  logic        vrst_n,         // synchronized to vclk, includes soft reset
+    input  logic        vrst_n,         // synchronized to vclk, hard reset only
     input  logic        out_lv,
     input  logic        out_fv,
     input  logic [13:0] out_pixel,

@@ -105,6 +105,11 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/vout_divider_no_reset.patch"
 fails = "bench:run/test=resets"
 
+# V5: video output registers reset by the soft reset, which clears them off the vout_pclk edge
+[[fault]]
+patch = "tests/faults/vout_soft_reset.patch"
+fails = "bench:run/test=resets"
+
 # R2: BIST start taken in mid-frame
 [[fault]]
 patch = "tests/faults/bist_start_mid_frame.patch"

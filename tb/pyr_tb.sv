@@ -747,20 +747,75 @@ module pyr_tb;
         slot++;
     end
 
-    // The host samples in the second half of each slot, once the 18 ns settling time has passed.
-    always @(negedge vout_pclk) begin
-        check_slot();
+    // OUTPUT THROUGH A SOFT RESET
+    // A case arms the watch just before its soft reset write. The core takes the write within 8 core cycles of
+    // the 24th rising edge of spi_sclk, so every slot from the first vout_pclk rise after that bound must be
+    // empty with vout_fv low, until the case disarms the watch.
+    bit    reset_watch = 1'b0;
+    real   reset_watch_from = -1.0;             // the bound, once the 24th rising edge has passed
+    bit    reset_watch_fv = 1'b0;               // vout_fv at the 24th rising edge
+    int    reset_watch_row = -1;                // camera row at the 24th rising edge
+    int    reset_watch_loud = 0;                // slots with an output not low
+    real   reset_watch_phase = 0.0;             // latest output change after a vout_pclk rise
+    string reset_watch_name = "";
+
+    initial begin
+        forever begin
+            while (!(reset_watch && reset_watch_from < 0.0 && spi_edges == 1)) @(bench_step);
+            while (spi_edges != 24) @(bench_step);
+            reset_watch_fv = vout_fv;
+            reset_watch_row = current_row;
+            reset_watch_from = $realtime + 8.0 * clk_period;
+        end
     end
 
-    // Output changes must come within 18 ns of a vout_pclk rise. A change in the time step of the
-    // next rise can be seen before the monitor has moved slot_edge, so a whole period is allowed too.
-    always @(vout_data or vout_fv or vout_lv) begin
-        real phase;
-        phase = $realtime - slot_edge;
-        if (rst_n && $realtime > 1000.0 && $realtime >= relax_until && phase > OUTPUT_VALID
-                && phase < 4.0 * clk_period - 0.001) begin
-            fail($sformatf("video output changed %0.3f ns after the vout_pclk rise", phase));
+    function automatic void check_reset_slot();
+        if (reset_watch && reset_watch_from >= 0.0 && slot_edge >= reset_watch_from
+                && (vout_fv !== 1'b0 || vout_lv !== 1'b0 || vout_data !== '0)) begin
+            reset_watch_loud++;
         end
+    endfunction
+
+    // OUTPUT TIMING
+    // Every change of vout_data, vout_fv and vout_lv must come within 18 ns of a vout_pclk rise, soft resets
+    // included; only rst_n may clear them at any time. A change in the time step of a rise can be seen before
+    // slot_edge has moved. vout_pclk then reads high while its last recorded edge is a fall, and the change is
+    // taken as made at that rise.
+    real slot_fall = 0.0;
+
+    function automatic void check_output_change(string name);
+        real phase;
+
+        if (!judging || rst_n !== 1'b1) begin
+            return;
+        end
+        phase = (vout_pclk === 1'b1 && slot_fall >= slot_edge) ? 0.0 : $realtime - slot_edge;
+        if (phase > OUTPUT_VALID) begin
+            fail($sformatf("vout timing: %s changed %0.1f ns after the vout_pclk edge", name, phase));
+        end
+        if (reset_watch && phase > reset_watch_phase) begin
+            reset_watch_phase = phase;
+            reset_watch_name = name;
+        end
+    endfunction
+
+    always @(vout_data) begin
+        check_output_change("vout_data");
+    end
+
+    always @(vout_fv) begin
+        check_output_change("vout_fv");
+    end
+
+    always @(vout_lv) begin
+        check_output_change("vout_lv");
+    end
+
+    // The host samples in the second half of each slot, once the 18 ns settling time has passed.
+    always @(negedge vout_pclk) begin
+        slot_fall = $realtime;
+        check_slot();
+        check_reset_slot();
     end
 
     // RESET AND START
@@ -1476,6 +1531,45 @@ module pyr_tb;
         end
     end
 
+    // The write starts a whole number of core cycles after a vout_pclk rise. Two cases two cycles apart put the
+    // soft reset in opposite halves of the output period, so an output cleared at the core edge that takes the
+    // soft reset lands more than 18 ns after the rise in one of them.
+    task automatic soft_reset_mid_line(input int shift, input string what);
+        queue_frame(WORKLOAD_FRAME, 1'b0);
+        wait_row(2);
+        @(posedge vout_pclk);
+        #(EDGE_CLEAR + real'(shift) * clk_period);
+
+        // soft reset with learning off
+        relax_until = $realtime + 5000.0;
+        reset_watch_from = -1.0;
+        reset_watch_loud = 0;
+        reset_watch_phase = 0.0;
+        reset_watch = 1'b1;
+        reg_write(REG_CTRL, CTRL_NORM | CTRL_SOFT_RESET);
+        forget_video();
+        init_image();
+        frame_rows = current_row + 1;
+        wait_camera_idle({what, ": frame cut"});
+        frame_rows = HEIGHT;
+        wait_ready(what);
+        reset_watch = 1'b0;
+
+        // outputs cleared at a vout_pclk edge
+        if (reset_watch_fv !== 1'b1 || reset_watch_row != 2) begin
+            fail($sformatf("%s: bench timing, the write ended with vout_fv %b in camera row %0d", what,
+                           reset_watch_fv, reset_watch_row));
+        end
+        if (reset_watch_loud != 0) begin
+            fail($sformatf("%s: video output not low on %0d slots after the soft reset was taken", what,
+                           reset_watch_loud));
+        end
+        if (reset_watch_phase > OUTPUT_VALID) begin
+            fail($sformatf("%s: %s changed %0.1f ns after the vout_pclk edge", what, reset_watch_name,
+                           reset_watch_phase));
+        end
+    endtask
+
     task automatic run_resets();
         logic [15:0] value;
         int          phase = -1;
@@ -1562,6 +1656,13 @@ module pyr_tb;
         if (irq !== 1'b0) begin
             fail("irq high after the soft reset");
         end
+
+        // soft reset in mid-line, on two phases of vout_pclk
+        reg_write(REG_CTRL, CTRL_NORM);
+        soft_reset_mid_line(0, "soft reset in mid-line");
+        soft_reset_mid_line(2, "soft reset in mid-line, two cycles later");
+        expect_no_errors("soft reset in mid-line");
+        reg_write(REG_CTRL, CTRL_DEFAULT);
 
         // soft reset and BIST start in one write: the BIST start is dropped
         reg_write(REG_CTRL, CTRL_DEFAULT | CTRL_SOFT_RESET | CTRL_BIST_START);
