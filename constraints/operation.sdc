@@ -39,8 +39,10 @@ set_output_delay -clock vout_pclk -max [expr {$vout_period - 18.0}] [get_ports {
 set_output_delay -clock vout_pclk -min 0.0 [get_ports {vout_data[*] vout_fv vout_lv}]
 
 # SPI
-set_input_delay -clock spi_sclk -max 45.0 [get_ports spi_mosi]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_mosi]
+# The host changes spi_mosi on falling edges and the slave samples it on rising edges, so the input budget counts
+# from the falling edge.
+set_input_delay -clock spi_sclk -clock_fall -max 45.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock spi_sclk -max 35.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 

@@ -25,7 +25,7 @@ proc read_modes {} {
     read_sdc -mode func constraints/func.sdc
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
-    set_clock_uncertainty -hold 0.15 [get_pins */u_macro/A_CLK]
+    set_clock_uncertainty -hold 0.15 [get_pins {*/u_macro/A_CLK */u_macro/A_BIST_CLK}]
 
     read_sdc -mode shift constraints/shift.sdc
     set_mode shift

@@ -9,11 +9,14 @@ set dbu [$block getDbUnitsPerMicron]
 
 # BANKS OFF THE TREE
 # The banks are clocked ahead of their registers, which the tree builder can't do from pin latencies. Their clock
-# pins are taken off the net now and hung on a spine of their own once the tree is built.
+# pins are taken off the net now and hung on a spine of their own once the tree is built. In a memory test the
+# macro clocks its array from A_BIST_CLK, while the timing model gives the read data from A_CLK alone, so both pins
+# hang on the same bank buffer and the timed launch is the real one.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         [$inst findITerm A_CLK] disconnect
+        [$inst findITerm A_BIST_CLK] disconnect
         lappend banks $inst
     }
 }
@@ -157,6 +160,7 @@ foreach bank $banks {
     set buffer_y [expr {$pin_y + ($rail_y > $pin_y ? 10.0 : -10.0)}]
     set bank_net [new_buffer $bank_master $name $pin_x $buffer_y $source]
     [$bank findITerm A_CLK] connect $bank_net
+    [$bank findITerm A_BIST_CLK] connect $bank_net
     lappend branches $bank [$block findInst $name]
 }
 estimate_parasitics -placement
