@@ -261,7 +261,7 @@ on every flop directly. ``spi_cs_n`` must be held low, because it also
 clears the SPI frame registers, 46 flops of chain 4, in test mode. The
 banks are disabled while ``test_mode`` is high, so scan never operates an
 SRAM. A pattern takes 1,008 shift cycles, 40.3 us at 25 MHz. The outputs
-are timed for a strobe 16 ns after the rising edge of ``clk`` (the ``shift``
+are timed for a strobe 24 ns after the rising edge of ``clk`` (the ``shift``
 mode constraints).
 
 A pattern is loaded with ``scan_en`` high, captured by one ``clk`` pulse
@@ -362,12 +362,14 @@ both most significant bit first. The frames are shown as the bits on
      - ``CTRL``
      - 0x0005
 
-The test takes 42,265 core cycles from the 24th rising edge of
-``spi_sclk`` in the start frame to the rise of ``irq`` (483 us at
-87.5 MHz, ``bench_bist_cycles`` in the sign-off record, against 45,000).
-A tester without access to ``irq`` polls ``STATUS`` bit 2 instead. A
-start during a frame waits for the frame to end, and a frame that starts
-during the test is dropped whole.
+With the video input idle and no coefficient write pending, the test
+takes 40,991 core cycles from the 24th rising edge of ``spi_sclk`` in the
+start frame to the rise of ``irq``, and up to one more for the crossing
+into the core clock (468 us at 87.5 MHz, counted from the RTL, against
+45,000). A tester without access to ``irq`` polls ``STATUS`` bit 2
+instead. A start waits for the end of a frame and for the band clear that
+follows a coefficient write, and a frame that starts during the test is
+dropped whole.
 
 On a fail, ``BIST_STATUS`` has bit 1 set and bits 7:4 give the first
 failing bank, valid with bit 8, and ``BIST_MAP`` has one bit for each

@@ -158,8 +158,11 @@ after the stores are initialized; pixels of a frame that began while the
 port was closed are dropped without an overflow or a frame error.
 
 A pixel that arrives while the 16-entry FIFO is full is dropped and sets
-``fifo_overflow``. A line of other than 160 pixels, or a frame start before
-the previous frame has 120 lines, sets ``frame_error``.
+``fifo_overflow``. A line of other than 160 pixels within the first 120
+lines, or a frame start before the previous frame has 120 lines, sets
+``frame_error``. Pixels beyond the
+160th of a line, or beyond the 120th line, are dropped. A ``vin_fv`` pulse
+without a pixel is no frame.
 
 Video output
 ------------
@@ -173,7 +176,9 @@ edge.
 Each output clock is a slot. A slot carries a pixel when ``vout_lv`` is
 high. ``vout_fv`` is high from the slot of a frame's first pixel to the slot
 of its last pixel (line 119, pixel 159), both included, and low otherwise.
-``vout_data`` is zero in slots without a pixel.
+After a frame of fewer than 120 lines, ``vout_fv`` stays high until the
+empty slot before the next frame's first pixel. ``vout_data`` is zero in
+slots without a pixel.
 
 Since output slots come faster than input pixels, ``vout_lv`` drops within
 a line: with an input clock of f MHz, about (21.875 - f) / 21.875 of the
@@ -238,13 +243,13 @@ act on a write of 1 and read as given.
      - ``ID``
      - RO
      - [15:8] 0x50, [7:5] silicon revision, [4:0] ``CORR_LANES``
-     - 0x5040 + ``CORR_LANES`` (revision 2)
+     - 0x5060 + ``CORR_LANES`` (revision 3)
    * - 0x01
      - ``CTRL``
      - RW, W1
      - [0] ``learn_en``, [1] ``freeze``, [2] ``norm_en``, [8] ``soft_reset``
        (W1, reads 0), [9] ``bist_start`` (W1, reads 1 while the start is
-       pending or the BIST runs)
+       pending or the BIST runs, and a start written then is ignored)
      - 0x0005
    * - 0x02
      - ``STATUS``
@@ -311,7 +316,8 @@ act on a write of 1 and read as given.
    * - 0x0E
      - ``FRAMES``
      - RO
-     - [15:0] frames received since reset, wrapping
+     - [15:0] frames let in by the video port, counted at each frame's
+       first pixel, wrapping. A soft reset and a BIST keep it.
      - 0
    * - 0x10
      - ``COEF_ADDR``
@@ -337,7 +343,8 @@ act on a write of 1 and read as given.
      - ``BIST_STATUS``
      - RO
      - [0] done, [1] fail, [2] busy, [7:4] first failing bank,
-       [8] first failing bank valid
+       [8] first failing bank valid. Taking a start clears done, fail,
+       the first failing bank and ``BIST_MAP``.
      - 0
    * - 0x19
      - ``BIST_MAP``
@@ -358,10 +365,17 @@ Coefficient access
 
 The host writes ``COEF_ADDR``, then either sets ``COEF_CTRL[0]`` to read,
 or writes ``COEF_GAIN`` and ``COEF_OFFSET`` and sets ``COEF_CTRL[1]`` to
-write. ``ready`` is low from that write until the access is done, and a
-read result then stands in ``COEF_GAIN`` and ``COEF_OFFSET``. Row must be
-below 120 and column below 160; other addresses are ignored and ``ready``
-stays high. A request while ``ready`` is low is ignored.
+write. Both request bits in one write make a write. ``ready`` is low from
+that write and rises once the access is made, and a read result then
+stands in ``COEF_GAIN`` and ``COEF_OFFSET``. Row must be below 120 and
+column below 160; other addresses are ignored and ``ready`` stays high. A
+request while ``ready`` is low is ignored.
+
+A write is followed by the clear of the active band (phase 7, about 1,920
+cycles), which a following write waits for. Writes are therefore made at
+most one every 1,950 core cycles or so (22 us, 0.43 s for a whole table).
+A request made during a BIST or a store initialization, or still waiting
+when one begins, is carried out after it.
 
 Resets and modes
 ----------------
@@ -380,7 +394,11 @@ Resets and modes
    * - ``soft_reset``
      - the datapath, the FIFO on both sides, the learning cycle and the
        output are reset as by ``rst_n``, and the stores initialized; the
-       registers, ``STATUS`` and the SPI slave keep their state
+       registers, ``STATUS`` and the SPI slave keep their state.
+       ``STATE[13:12]`` is cleared, while ``SHIFT_X``, ``SHIFT_Y``,
+       ``SAD_HI`` and ``SAD_LO`` keep their values. A pending BIST start is
+       kept. During a BIST the test runs on, and ``STATE`` reads phase 0
+       until the test has ended and the stores are initialized
    * - ``spi_cs_n`` high
      - clears the SPI shift register and bit counter
    * - BIST start
@@ -396,10 +414,13 @@ Resets and modes
        A cycle that waits for its frame start (phase 1) is dropped and
        armed again once ``freeze`` falls; a capture under way goes on
    * - ``learn_en`` cleared
-     - no later step of the learning cycle starts. A search, accumulation
-       or solve under way ends its step, and ``STATE`` then reads phase 1;
-       from then on no coefficient write follows until ``learn_en`` is set
-       again. A solve held by ``freeze`` ends once ``freeze`` falls
+     - no later step of the learning cycle starts, and a capture under way
+       is dropped at once. A search, accumulation or solve under way ends
+       its step, and ``STATE`` then reads phase 1; from then on no
+       coefficient write follows until ``learn_en`` is set again. A solve
+       held by ``freeze`` finishes its writes once ``freeze`` falls. A solve
+       held back by the cleared ``learn_en`` runs after the next
+       accumulation
    * - coefficient write over SPI
      - aborts the learning cycle, also a solve stopped by ``freeze``, waits
        for any solver write in flight, makes the write, and clears the

@@ -137,11 +137,14 @@ pairs of frames captured back to back. One learning cycle has these phases.
 
 1. ``capture``: the next two whole frames, from a frame start on, are
    corrected, sent out and written to slot A (first frame) and slot B
-   (second frame). A frame error during the capture restarts it at the next
-   frame start. An error that is found only after the last pixel of slot B
-   has been stored, such as an over-long last line of the second frame,
-   does not restart it: the stored pair is whole, so the cycle goes on to
-   the search, and ``frame_error`` is set as for any other frame.
+   (second frame). A frame starts at its first pixel. A frame error during
+   the capture restarts it at the next frame start, and a frame start that
+   finds the previous frame short restarts it with that frame as slot A. A
+   capture restarted by a frame error goes on while ``freeze`` is high. An
+   error that is found only after the last pixel of slot B has been stored,
+   such as an over-long last line of the second frame, does not restart it:
+   the stored pair is whole, so the cycle goes on to the search, and
+   ``frame_error`` is set as for any other frame.
 2. ``search``: the correlation compares slot B (current frame) with slot A
    (previous frame). Frames that arrive meanwhile are corrected and sent out
    but not stored.
@@ -156,12 +159,15 @@ pairs of frames captured back to back. One learning cycle has these phases.
    next band active. After band 9 the gains are normalized.
 
 The next cycle waits for the next frame start. The learning path runs only
-while ``learn_en`` is set. Once it is clear, no later step starts: a
-search, an accumulation or a solve under way ends its step, and the cycle
-then ends. A search that ends so still sets ``cycle_decided``, an
-accumulation still raises the band's frame count, and a solve of band 9
-is not followed by the normalization. ``STATE`` then reads phase 1, and no
-coefficient write follows until ``learn_en`` is set again.
+while ``learn_en`` is set. Once it is clear, no later step starts, and a
+capture under way is dropped at once. A search, an accumulation or a solve
+under way ends its step, and the cycle then ends. A search that ends so
+still sets ``cycle_decided``, an accumulation still raises the band's frame
+count, and a solve of band 9 is not followed by the normalization. A solve
+held by ``freeze`` finishes its writes once ``freeze`` falls. ``STATE``
+then reads phase 1, and no coefficient write follows until ``learn_en`` is
+set again. A solve held back by a cleared ``learn_en`` runs after the next
+accumulation.
 
 While ``freeze`` (pad or register bit) is high no new cycle starts and the
 solver makes no further coefficient write; a solve stopped by ``freeze``
@@ -169,9 +175,11 @@ resumes at the pixel where it stopped. A cycle that still waits for its
 frame start (phase 1) has not started, so ``freeze`` drops it, and the next
 one is armed once ``freeze`` falls. A capture already under way goes on.
 
-Bands are rows 12b to 12b+11 for b = 0 to 9, visited in turn. N is the
-register ``NFRAMES`` (values below 2 act as 2), latched when a band becomes
-active.
+Bands are rows 12b to 12b+11 for b = 0 to 9, visited in turn. After each
+store initialization (after ``rst_n``, a soft reset or a BIST) learning
+starts at band 0 with a frame count of 0. N is the register ``NFRAMES``
+(values below 2 act as 2), latched at each store initialization, after each
+solve, and at the band clear that follows a coefficient write.
 
 Correlation
 -----------
@@ -222,6 +230,18 @@ pixel, truncated toward zero::
 
 When the edge or weak test fails, sx and sy are reported as 16 * dx and
 16 * dy.
+
+The search runs on the corrected frames. A fixed pattern that is not yet
+learned is the same in both frames, so it pulls the minimum toward zero
+shift, and the measured shift falls short of the motion until the pattern
+is learned. A motion of about a pixel a frame is then either rejected for
+too little motion or accepted with a shift that is off by more than half a
+pixel. Learning from the initialized table therefore needs a motion of a
+few pixels a frame, or a table loaded over SPI that takes out most of the
+pattern. With a pattern of 4% gain and 120 counts, for example, the
+reference model measures the textured scene of its tests moving 1.0 pixel
+a frame at 0.2 to 0.4 pixels and rejects it, while from 2 pixels a frame
+on the shift is measured within 0.1 pixel.
 
 Interpolation and accumulation
 ------------------------------
@@ -306,7 +326,7 @@ while ``norm_en`` is set, the solver therefore rescales all gains by one
 factor::
 
     G  = floor(sum of all 19,200 gains / 19,200)
-    k  = floor(2^28 / G)                       (Q2.14; G = 0 leaves k = 16384)
+    k  = floor(2^28 / G)                       (up to 2^28; G = 0 leaves k = 16384)
     g' = min(floor(g * k / 16384), 65535)
     o' = min(max(floor((o - 32768) * k / 16384) + 32768, -32768), 32767)
 
