@@ -94,3 +94,49 @@ The check has two gaps:
   holding words when the write arrives. They do at the point that the
   SPI timing gives now, and a change of that timing or of the search's
   fetch order should be followed by a fresh mutant run.
+
+Read credits
+------------
+
+The frame buffer counts read credits per stream, the words it has asked
+the banks for and not yet handed on, whether still in the read pipeline or
+waiting in the FIFO. A stream asks for a bank only while it holds fewer
+than three credits. The stream flush returns every credit along with the
+words it drops.
+
+In mutant 109 of the current draw, a control mutant, the flush no longer
+clears the credits. The read tags and the FIFOs are still emptied, so the
+credits of the dropped words never come back until a chip or soft reset.
+In the ``rejects`` run the write lands while each of streams 0 to 2 holds
+three credits, two words in its FIFO and one in the read pipeline. The
+search pops a word from each stream in that same cycle, so each stream
+keeps two lost credits and reads with the one left. One credit brings a
+word every five cycles at best, while the search takes a word from each
+stream every four. The decisions, SADs and shifts still match their case
+files. Only the cycle decision comes late, and nothing in the run looked at
+its time, so the mutant passed the ``rejects`` run on a scratch copy of the
+RTL.
+
+We now hold the first search after the cut to the limit of the
+specification, 240,000 x 16 / L cycles, measured as the ``workload`` run
+measures its search, from the end of the current frame to the cycle
+decision. The RTL takes 454,701 cycles at 8 lanes against a limit of
+480,000. The mutant, run by ``tb/run.sh`` on a scratch copy of the RTL,
+fails the ``rejects`` run with this line::
+
+    ERROR at 11419.822 us: first search after the cut: search took 650079 cycles, limit 480000 at 8 lanes
+
+The bench with this check passes on the RTL (all ten runs). The check adds
+one read of ``ID``, about 4 us of simulated time in the ``rejects`` run. Two
+passes of the whole bench, run back to back, took 77 s and 66 s of runs
+with the check and 80 s and 74 s without it. Passes on this machine vary by
+up to a sixth, far more than 4 us of simulated time can add.
+
+The check has two gaps:
+
+- It relies on the write finding credits in use, as the stream flush check
+  relies on words. A write that found a stream at three credits with no pop
+  in the same cycle would leave it none, and the next search would hang
+  until the watchdog.
+- An abort in an accumulation or by a BIST start is not tried for this
+  mutant.

@@ -1751,6 +1751,21 @@ module pyr_tb;
         end
     endtask
 
+    // The abort must also return the frame buffer's read credits. A stream that keeps the credits of its lost
+    // words fetches fewer words ahead from then on, so the search after the cut is held to the limit of
+    // 240,000 x 16 / L cycles.
+    task automatic search_within_limit(input string what);
+        logic [15:0] id;
+        longint      limit;
+
+        reg_read(REG_ID, id);
+        limit = 64'd240000 * 16 / longint'(id[4:0]);
+        if (search_cycles > limit) begin
+            fail($sformatf("%s: search took %0d cycles, limit %0d at %0d lanes", what, search_cycles, limit,
+                           id[4:0]));
+        end
+    endtask
+
     task automatic run_rejects();
         start_chip();
         band_frames = 4;
@@ -1758,6 +1773,7 @@ module pyr_tb;
         video_hold = 1'b1;
         search_cut_by_write(WORKLOAD_FRAME, WORKLOAD_FRAME + 1, "coefficient write in a search");
         learning_cycle(EDGE_FRAME, EDGE_FRAME + 1, REJECTS_SET, 0, 1'b0, "minimum on the edge");
+        search_within_limit("first search after the cut");
         learning_cycle(WORKLOAD_FRAME, WORKLOAD_FRAME, REJECTS_SET, 1, 1'b0, "too little motion");
         coef_check(2, 3, "written in a search");
         coef_check(5, 80, "after rejected cycles");
