@@ -39,6 +39,10 @@ estimate_parasitics -placement
 # estimate takes the wires of the tree and spine slower than they route), so the aim sits 0.05 ns above the
 # specification's 0.8 ns.
 set clock_offset 0.85
+# The first respin layout read the banks on the lower rail (C0 to C4 and F4) 0.13 to 0.17 ns behind this stage's
+# estimate after routing, those on the upper rail within 0.03 ns, and F4 led its earliest neighbour by 0.595 ns
+# against the clock report's 0.6. The lower rail's banks are therefore aimed 0.12 ns further ahead.
+set lower_rail_extra 0.12
 set tolerance 0.03
 set margin 0.05
 set neighbour_radius 300.0
@@ -156,6 +160,7 @@ foreach bank $banks {
             set source_distance [expr {abs($x - $pin_x)}]
         }
     }
+    set bank_extra([$bank getName]) [expr {$rail_y == [lindex $channels 0] ? $lower_rail_extra : 0.0}]
     set name "u_bank_clock_[regsub -all {\W} [$bank getName] _]"
     set buffer_y [expr {$pin_y + ($rail_y > $pin_y ? 10.0 : -10.0)}]
     set bank_net [new_buffer $bank_master $name $pin_x $buffer_y $source]
@@ -187,6 +192,7 @@ proc core_registers {} {
 # The bank's aim is 0.8 ns ahead of the mean of the core clock registers within 300 um of its clock pin, on any
 # branch, which is the reference of the clock report.
 proc bank_aim {bank registers} {
+    set offset [expr {$::clock_offset + $::bank_extra([$bank getName])}]
     lassign [iterm_xy [$bank findITerm A_CLK]] pin_x pin_y
     set latencies {}
     foreach register $registers {
@@ -199,7 +205,7 @@ proc bank_aim {bank registers} {
         stop_flow "no core clock registers near [$bank getName]"
     }
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    return [list $mean [expr {$mean - $::clock_offset}]]
+    return [list $mean [expr {$mean - $offset}]]
 }
 
 proc clear_trims {buffer} {

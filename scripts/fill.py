@@ -14,13 +14,14 @@ METAL_SPACE = 0.5
 
 # Metal1 carries the cell rails at every row boundary, so its fill is a strip in the middle of each row, 1.6 um
 # high, which fits between the rails of a filler cell. Metal2 to Metal5 get squares. The 800 um windows over the
-# banks and the reserved square hold the least Metal2, so its fill is the densest. Metal5 also crosses the banks
-# with its large squares. Its small squares stay off the banks, which would otherwise pass the global maximum of
-# 60%, and bring the logic's 800 um windows over the minimum of 25% where the wires leave little room for the large
-# ones (24.87% at one window of the first 2.0 layout).
+# banks and the reserved square hold the least Metal2, so its fill is the densest, down to squares of the least
+# fill width (the window from (2400, 2400) held 24.73% of the first respin layout without them). Metal5 also
+# crosses the banks with its large squares. Its small squares stay off the banks, which would otherwise pass the
+# global maximum of 60%, and bring the logic's 800 um windows over the minimum of 25% where the wires leave little
+# room for the large ones (24.87% at one window of the first 2.0 layout).
 METAL_FILL = [
     ("Metal1", 8, [(5.0, 1.6), (1.4, 1.6)], "rows", 0.6),
-    ("Metal2", 10, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.5),
+    ("Metal2", 10, [(4.0, 4.0), (1.6, 1.6), (1.0, 1.0)], "grid", 0.5),
     ("Metal3", 30, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.6),
     ("Metal4", 50, [(4.0, 4.0), (1.6, 1.6)], "grid", 0.6),
     ("Metal5", 67, [(4.0, 4.0), (1.6, 1.6)], "grid", 1.0),
