@@ -43,8 +43,8 @@ below had a failing case. The last column names the testbench run
      - serious
      - N is 2 to 15 and latched at band start, the band is solved once its
        count reaches N, n saturates at 15, a pixel with n = 0 keeps its
-       coefficients, and below the determinant threshold only the offset
-       is updated.
+       coefficients, and a ridge term in the determinant holds the slope
+       at one where the pixel's values spread little (V3).
      - ``learning``, ``rejects``, model tests
    * - R4
      - SRAM input hold was budgeted at the fast corner. At the slow corner
@@ -294,7 +294,10 @@ goes, stopped ``vin_pclk`` while the camera was held. It found one fault
 of the video input that every release carries, which the own check
 ``pclk`` now simulates after each kind of reset and a BIST. A trial of
 the chip testbench at a 10.0 ns core period found a fault of the bench
-itself (V2).
+itself (V2). Runs of the specification's formulas on a camera whose motion
+changes between cycles, and a reading of the RTL, the constraints and the
+clock-tree script against the interface, found four more (V3 to V6). The
+2.0 layout was built again with all four fixed.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +340,52 @@ itself (V2).
        checks take the period from the design file.
      - every chip testbench run at 10.0 and 11.428 ns; fault
        ``vout_divider_no_reset`` (``runs/bench_period.rst``)
+   * - V3
+     - With the motion in a new direction each cycle, or turning between
+       two, each pair's target comes from a different neighbour, and the
+       fit takes their offset and gain differences, divided by the pixel's
+       small scene range, as its gain error. At the reset settings the
+       spread of a flat frame through a pattern of 4% and 120 counts rose
+       from 154 / 231 / 320 counts (at 2,500, 5,000 and 7,500) to 277 /
+       207 / 598 after one round of ten bands at N = 4, and to 355 / 256 /
+       749 at N = 2 (the model's old fit, ``runs/respin20.rst``).
+     - serious
+     - A ridge term n * ``DET_THR`` * 65536 is added to the determinant
+       and the covariance, which pulls the slope toward one, and
+       ``DET_THR`` resets to 1024. The determinant threshold is gone.
+     - model tests (``test_changing_motion_flattens_every_level``, five
+       cases at N = 2, 4 and 15), the solver unit bench, the chip
+       testbench's ``learning`` and ``workload`` runs
+       (``runs/respin20.rst``)
+   * - V4
+     - At ``NFRAMES`` 15 the band frame count wraps from 15 to 0, so a
+       solve held back by a cleared ``learn_en`` does not follow the next
+       accumulation, and the band waits fifteen more cycles.
+     - minor
+     - The count saturates at 15.
+     - sequencer unit bench, case "N = 15 with learn_en cleared in the
+       fifteenth accumulation"
+   * - V5
+     - A soft reset reset the video output registers at a core edge, so
+       ``vout_data``, ``vout_fv`` and ``vout_lv`` fell 22.9 or 34.3 ns
+       after the last ``vout_pclk`` edge, outside the 18 ns output delay.
+       No other port register of another clock is reached by a soft
+       reset.
+     - serious
+     - The output registers take ``rst_n`` alone. A soft reset clears the
+       slot that the datapath sends, so the outputs fall at the next
+       ``vout_pclk`` edge.
+     - chip testbench, output timing check in every run and the
+       ``resets`` case of a soft reset in mid-line; fault
+       ``vout_soft_reset``
+   * - V6
+     - The SPI input budget was counted from the sampling edge, which
+       allowed 55 ns where the host leaves 5 ns, and asked for a hold that
+       does not exist. In a memory test the banks clock their arrays from
+       ``A_BIST_CLK``, which hung on the register tree up to 0.98 ns after
+       ``A_CLK``, while the timing model gives the read from ``A_CLK``
+       alone, so no run timed the BIST read at its launch.
+     - serious
+     - ``spi_mosi`` is budgeted from the falling edge of ``spi_sclk``, and
+       ``A_BIST_CLK`` hangs on the bank buffer beside ``A_CLK``.
+     - sign-off, slack in ``func`` and ``bist`` (``runs/respin20.rst``)

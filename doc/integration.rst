@@ -129,8 +129,8 @@ section Schedule), not an erratum.
 Spare cells
 -----------
 
-Release 2.0 carries 624 spare gates and flops in 48 islands, 1.21% of the
-51,509 cells placed before them, for fixes by a change of metal alone.
+Release 2.0 carries 624 spare gates and flops in 48 islands, 1.19% of the
+52,264 cells placed before them, for fixes by a change of metal alone.
 Each island holds the same 13 cells and 4 tie cells, and every spare is
 free. Release 1.1 carried the same mix, of which release 1.2 used seven
 spare gates of island 17 for its fix of the learning control
@@ -195,7 +195,7 @@ Every register of the design has a spare flop and a spare gate within
 280 um (Manhattan distance between cell centres). The specification
 derives that bound from the wire delay that a fix on the worst setup path
 can afford, in its section Spare cells. The floorplan check of the
-routed layout measures the largest such distance, 275.6 um on release 2.0.
+routed layout measures the largest such distance, 258.4 um on release 2.0.
 
 To use a spare in a fix of metal alone:
 

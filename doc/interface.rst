@@ -171,7 +171,9 @@ Video output
 ``rst_n`` on, through soft resets and BIST, and stays low while ``rst_n`` is
 low. ``vout_data``, ``vout_fv`` and ``vout_lv`` change within 18 ns after a
 rising edge of ``vout_pclk``, and the host samples them on the next rising
-edge.
+edge. A soft reset clears the slot under way, so ``vout_data``, ``vout_fv``
+and ``vout_lv`` go low at the first rising edge of ``vout_pclk`` after the
+core takes the write, within the same 18 ns.
 
 Each output clock is a slot. A slot carries a pixel when ``vout_lv`` is
 high. ``vout_fv`` is high from the slot of a frame's first pixel to the slot
@@ -291,8 +293,8 @@ act on a write of 1 and read as given.
    * - 0x09
      - ``DET_THR``
      - RW
-     - [15:0] least determinant for a full fit, in units of 65,536
-     - 16
+     - [15:0] ridge weight of the solver's fit, in units of 65,536 a pair
+     - 1024
    * - 0x0A
      - ``SHIFT_X``
      - RO
@@ -392,8 +394,9 @@ Resets and modes
        rises the stores are initialized (1,920 cycles, phase 0), then the
        port opens at the next frame start.
    * - ``soft_reset``
-     - the datapath, the FIFO on both sides, the learning cycle and the
-       output are reset as by ``rst_n``, and the stores initialized; the
+     - the datapath, the FIFO on both sides and the learning cycle are
+       reset as by ``rst_n``, the video outputs go low at the next
+       ``vout_pclk`` edge, and the stores initialized; the
        registers, ``STATUS`` and the SPI slave keep their state.
        ``STATE[13:12]`` is cleared, while ``SHIFT_X``, ``SHIFT_Y``,
        ``SAD_HI`` and ``SAD_LO`` keep their values. A pending BIST start is

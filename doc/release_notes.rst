@@ -5,8 +5,9 @@ Pyrite-NUC has had four releases, all at a core clock of 87.5 MHz with the
 same outline, pad list and bond map. Release 1.0 was built from the RTL.
 Releases 1.1 and 1.2 are ECOs on the routed layout of the release before
 them, so that no cell of release 1.0 moves and its closure stands. Release
-2.0 is a new build of every mask from the RTL. The host tells the
-releases apart by ``ID[7:5]``, which reads 0, 1, 2 and 3 in turn.
+2.0 is a new build of every mask from the RTL, and so is its respin. The
+host tells the releases apart by ``ID[7:5]``, which reads 0, 1, 2 and 3 in
+turn; the respin of 2.0 reads 3 like 2.0, whose layout it replaces.
 
 The runs named here are recorded in ``runs/signoff.rst`` and the
 hand-off views in ``runs/views.rst``. The figures of release 2.0 stand
@@ -15,16 +16,40 @@ beside those of 1.2 in ``runs/release20.rst``, those of 1.2 and 1.1 in
 tools that run synthesis, layout, simulation and equivalence are in
 ``tools/`` (``tools/README.rst``).
 
-After release 2.0
------------------
+Release 2.0, respin
+-------------------
 
-The commits after 5746daf change no RTL, constraint or layout, so release
-2.0 stays as signed off in rel9. The chip testbench and the own
-simulation checks now take the core period from the design file and keep
-every input change off the time steps of clk edges, so they give the same
-verdicts at 10.0 ns as at 11.428 ns (``runs/bench_period.rst``, design
-review row V2). A planted fault (``vout_divider_no_reset``) shows the
-check that ``vout_pclk`` stays still while ``rst_n`` is low failing.
+:Layout: built from commit ec9a289
+:Recorded runs: rec21 on commit f988003, rec22 on commit ec9a289
+:Release run: none
+:Verdict: none yet; rec22 had passed 28 checks, with drc, faults and goals
+   still running, when this was written
+
+Release 2.0 was built again from RTL that fixes four faults found after
+5746daf (design review rows V3 to V6, ``runs/respin20.rst``). The clock,
+outline, pad list, bond map and ``ID[7:5]`` are those of release 2.0.
+
+- The solver adds the ridge term n * ``DET_THR`` * 65536 to the
+  determinant and the covariance of its fit, and ``DET_THR`` resets to
+  1024 instead of 16. With the motion in a new direction each cycle, the
+  plain fit had made a flat scene rougher at every band solve. Software
+  that wrote ``DET_THR`` as a determinant threshold must now write it as
+  the ridge weight. Its reset value, 0x0400 against 0x0010, also tells
+  the respin from the layout of 5746daf, since both read 3 in
+  ``ID[7:5]``.
+- The band frame count saturates at 15.
+- A soft reset no longer resets the video output registers, which now
+  clear at the next ``vout_pclk`` rise.
+- ``spi_mosi`` is timed from the falling edge of ``spi_sclk``, and each
+  bank's ``A_BIST_CLK`` hangs on its bank buffer beside ``A_CLK``.
+
+Before the respin, the commits after 5746daf changed no RTL, constraint or
+layout. The chip testbench and the own simulation checks were made to
+take the core period from the design file and keep every input change
+off the time steps of clk edges, so they give the same verdicts at 10.0 ns
+as at 11.428 ns (``runs/bench_period.rst``, design review row V2), and the
+planted fault ``vout_divider_no_reset`` shows the check that ``vout_pclk``
+stays still while ``rst_n`` is low failing.
 
 Release 2.0
 -----------

@@ -153,7 +153,7 @@ pairs of frames captured back to back. One learning cycle has these phases.
    ``cycle_decided``. A rejection ends the cycle.
 4. ``accumulate``: the active band's 1,920 pixels get their targets from
    slot A at the shift, and their sums are updated (3,840 cycles). The band's
-   frame count then increases by one.
+   frame count then increases by one, up to 15.
 5. ``solve``: once the band's frame count reaches N, the solver updates the
    band's coefficients, clears its sums, sets ``band_solved`` and makes the
    next band active. After band 9 the gains are normalized.
@@ -295,14 +295,15 @@ Solver
 
 For each pixel of the band, with all quantities as exact integers::
 
-    det = n * Syy - Sy * Sy                    (>= 0)
-    cov = n * Syt - Sy * St
+    r   = n * DET_THR * 65536                  (ridge term)
+    det = n * Syy - Sy * Sy + r                (>= 0)
+    cov = n * Syt - Sy * St + r
 
     if n == 0:           no change to g and o
-    if det > 0 and det >= DET_THR * 65536:     (full fit)
+    if det > 0:                                (fit)
         a = floor(cov * 16384 / det), then limited to 8192 .. 24576
         b = floor((St * 16384 - a * Sy) / (n * 16384))
-    else:                                      (offset only)
+    else:                                      (offset only, DET_THR = 0)
         a = 16384
         b = floor((St - Sy) / n)
 
@@ -315,6 +316,22 @@ a is the fitted slope in Q2.14, b the fitted intercept in Q.2 units, and
 STEP (1 to 256) the update step in 1/256. Floors are toward minus
 infinity. The word of every pixel of the band is cleared to zero
 afterwards, whether or not its coefficients changed.
+
+The ridge term pulls the slope toward one where the pixel's own values
+spread little over its n pairs, and the intercept then follows the slope
+through the means. It is needed because each pair's target comes from
+whichever neighbour, or bilinear mix of neighbours, the shift of that
+cycle points to. When the motion changes between the cycles that feed a
+band, the targets of one pixel come from different neighbours, and a plain
+fit would take their own offset and gain differences, divided by the
+pixel's small scene range, as the pixel's gain error. The rule is that
+learning at the reset settings must leave a flat scene flatter at every
+level, for every N, whether the motion keeps its direction or changes it
+from cycle to cycle. With the reset ``DET_THR`` of 1024 the ridge weighs
+as much as a spread of the pixel's values of about 2,000 counts rms at
+n = 1, so a few pairs move the gain only a little and the offset takes
+most of the update, while the gains converge over rounds. A flat pixel
+(all y equal) has det = cov = r and keeps a slope of exactly one.
 
 Gain normalization
 ------------------

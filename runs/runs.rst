@@ -249,3 +249,35 @@ ideal clocks.
      -
      -
      - :doc:`bench_period`
+   * - learning under changing motion, old fit and ridge, model loop
+     - 6e9b46e, 23c5be2
+     - model only, nine cases of two or three rounds
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`respin20`
+   * - first respin layout, recorded sign-off (rec21)
+     - f988003
+     - full flow, GDS, sign-off with ``--record``: drc (Metal2 density)
+       and the clock report of two faults' clean copy failed
+     - +1.308 (extracted)
+     - 0.000
+     - +0.081 (fast, extracted)
+     - 0
+     - 1 density window
+     - 0.962
+     - :doc:`respin20`, :doc:`signoff`
+   * - second respin layout, recorded sign-off (rec22)
+     - ec9a289
+     - tree, route, finish and GDS again, sign-off with ``--record``, own
+       checks, unit benches
+     - +1.386 (extracted)
+     - 0.000
+     - +0.014 (slow, extracted)
+     - 0
+     - not ended
+     - 0.970
+     - :doc:`respin20`, :doc:`signoff`

@@ -1,6 +1,37 @@
 Whole sign-off
 ==============
 
+Respin of release 2.0
+---------------------
+
+The respin is built from the RTL by the full flow and signed off with the
+same configuration as release 2.0 (``runs/respin20.rst``). The runs:
+
+- rec21, the first recorded run, with ``--record``, on commit f988003 and
+  the first respin layout (``make signoff SIGNOFF_FLAGS=--record``). 29
+  checks passed, mutants with the four survivors listed in
+  ``runs/mutants.rst`` and a new one (109, caught by the bench since
+  842b840), and SIGNOFF FAIL on two::
+
+      FAIL  drc          3 of 4 items passed, 5759 s
+              fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2800.00, 2800.00) in pyr_chip
+      ERROR faults       19 of 21 items passed, 390 s
+              error clock_lead_bound: the command fails without the fault: make[1]: *** [Makefile:246: clock-report] Error 1
+              error flop_clock_tied: the command fails without the fault: make[1]: *** [Makefile:246: clock-report] Error 1
+
+  The clean copy's clock report read F4 0.595 ns ahead of its earliest
+  neighbour, against 0.6 ns, and the window from (2400, 2400) held 24.73%
+  of Metal2. Both were fixed in ec9a289 (lower-rail banks aimed 0.12 ns
+  further ahead, Metal2 fill down to 1 um squares), which builds the
+  layout again from the clock tree on. The 18 figures it wrote to
+  ``runs/signoff.csv`` stand there until rec22 ends and writes them again.
+- rec22, the recorded run on commit ec9a289 and the second respin layout.
+  When this record was written it had passed 28 checks, lvs (24 of 24
+  items) and mutants (only the four survivors of ``runs/mutants.rst``)
+  among them, with setup +1.386 ns and hold +0.014 ns in its timing
+  files and 83 s of chip testbench runs. Its drc, faults and goals had
+  not ended, so it has no verdict here.
+
 Release 2.0
 -----------
 

@@ -7,6 +7,39 @@ the tool that will read it (``make views-open``). From an empty folder
 ``make views`` took 1 min 23 s and ``make views-open`` 2 min 14 s, each
 session on 4 threads.
 
+Respin of release 2.0
+---------------------
+
+During the recorded run rec22 (commit ec9a289), ``make views views-open``
+built and opened every view of the respin layout in ``build/full/views``,
+with no failure. Each timing session read the same 627 unloaded outputs
+as before. The slacks read from the views, by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow setup / hold (ns)
+     - Typical setup / hold (ns)
+     - Fast setup / hold (ns)
+   * - ``func``
+     - +1.386 / +0.014
+     - +2.749 / +0.035
+     - +3.402 / +0.049
+   * - ``shift``
+     - +2.403 / +0.269
+     - +4.499 / +0.155
+     - +4.254 / +0.082
+   * - ``bist``
+     - +1.386 / +0.014
+     - +2.749 / +0.035
+     - +3.402 / +0.049
+
+The slow ``func`` hold of +0.014 ns is below the sign-off's worst hold,
+which rec22 gives for every mode and corner, and the cause of the
+difference was not looked into. The GDS opened with
+its seal ring, 4,505 x 4,250 um, and the LEF with 48 pins.
+
 Release 2.0
 -----------
 
