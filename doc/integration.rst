@@ -363,10 +363,10 @@ both most significant bit first. The frames are shown as the bits on
      - 0x0005
 
 With the video input idle and no coefficient write pending, the test
-takes 40,991 core cycles from the 24th rising edge of ``spi_sclk`` in the
-start frame to the rise of ``irq``, and up to one more for the crossing
-into the core clock (468 us at 87.5 MHz, counted from the RTL, against
-45,000). A tester without access to ``irq`` polls ``STATUS`` bit 2
+takes 40,992 core cycles and up to one more from the 24th rising edge of
+``spi_sclk`` in the start frame to the rise of ``irq``: ``irq`` rises at
+the 40,993rd rising edge of ``clk`` after that ``spi_sclk`` edge, whatever
+its phase against ``clk`` (468 us at 87.5 MHz, against 45,000). A tester without access to ``irq`` polls ``STATUS`` bit 2
 instead. A start waits for the end of a frame and for the band clear that
 follows a coefficient write, and a frame that starts during the test is
 dropped whole.
