@@ -20,9 +20,13 @@ Release 2.0, respin
 -------------------
 
 :Layout: built from commit ec9a289
-:Recorded runs: rec21 on commit f988003, rec22 on commit ec9a289
-:Release run: none
-:Verdict: none yet; rec22 had passed 28 checks, with drc, faults and goals
+:Recorded runs: rec21 on commit f988003 (first layout, failed), rec22 on
+   commit ec9a289 (stopped, no verdict), rec23 on commit 77581b4 (the
+   layout of ec9a289, from a clean clone)
+:Release run: rel10 on commit 0b83656, in the clone and on the build of
+   rec23
+:Verdict: SIGNOFF PASS in rec23 (31 checks, 21 of 21 planted faults
+   caught); rel10 had passed every check up to goals, with the faults
    still running, when this was written
 
 Release 2.0 was built again from RTL that fixes four faults found after

@@ -99,3 +99,18 @@ the bank diodes with every other cell. The router's antenna check in the
 metal ECO found no violation, and the strict deck ran once on the 1.2 GDS
 (``make antenna-strict LAYOUT_DIR=build/rev2``, 78 minutes): ``antenna
 report: PASS, 0 markers (0 gates) at most 220``.
+
+Respin of release 2.0
+---------------------
+
+The strict deck ran once on the respin's GDS (``make antenna-strict`` on
+the layout of commit ec9a289, GDS sha256 ``b32a1fa2…46e0858c441c``, DEF
+sha256 ``75ec0c28…0f195b4f8677``, equal to the DEF built in the clean
+clone of the sign-off runs rec23 and rel10). It took 2 hours 54
+minutes beside a whole sign-off and the kit's extra rules, and ended::
+
+    antenna report: PASS, 0 markers (0 gates) at most 220
+
+That clone's GDS hashes differently (sha256 ``4c9f5fcb…bb61635e57``),
+since a GDS carries the time it was written; ``strmcmp`` found the two
+equal shape for shape (exit 0).

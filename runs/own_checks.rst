@@ -1,6 +1,37 @@
 Own checks
 ==========
 
+Respin of release 2.0
+---------------------
+
+``make own-checks`` ran after the recorded run rec23 (clean clone of
+commit 77581b4, layout of ec9a289) on the full flow's layout, and every
+check passed:
+
+- scan shift through 8 chains, seven of 1,008 flops and one of 1,007
+  (8,063 flops, the 96 spare flops in no chain), with 16 lockup latches,
+  every flop measured and agreeing;
+- scan capture of 6 patterns over the eight chains: 48,378 bits of 8,063
+  flops compared with the netlist's next state, none failed and 8,837
+  changed by capture; 768 of the flops are bank-fed and unknown when the
+  banks read unknown (weaknesses below);
+- four-state reset of the RTL (388 probes) and of the routed netlist
+  (204 probes, 7,407 register cells, the 768 bank read registers left
+  out);
+- pixel latency 9 cycles for all 57,600 pixels, sum-store 1,920 pixels in
+  3,839 cycles, and the pixel clock stops (39 cases, with the outcomes of
+  the table below);
+- floorplan at the stitch and final stages, with every design flop within
+  258.4 um of a spare flop and a spare gate (the worst is
+  ``u_core/u_coef/bank_bm[144]``), and the reserved square empty in the
+  DEF and the GDS;
+- the clock report at both corners, with the bank leads of
+  ``runs/respin20.rst``.
+
+``make unit-benches`` passed after them: control 13 of 13 (BIST 40,968
+cycles from start to done), corr 3 of 3, learn (interp, accum, solver)
+and video 3 of 3.
+
 Release 2.0
 -----------
 

@@ -215,8 +215,8 @@ earliest of them.
    clock report: PASS fast corner
 
 The figures of the 5746daf layout come from its recorded run rec20 and
-its reports, those of the respin from rec22 and the reports of its
-build.
+its reports, those of the respin from its recorded run rec23 and the
+reports of its build.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ build.
      - 8
    * - power, sustained workload
      - 50.26 mW
-     - power check passed, figure not read
+     - 49.67 mW
    * - static IR drop, worst rail
      - 0.35%
      - 0.35%

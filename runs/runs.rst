@@ -272,8 +272,8 @@ ideal clocks.
      - :doc:`respin20`, :doc:`signoff`
    * - second respin layout, recorded sign-off (rec22)
      - ec9a289
-     - tree, route, finish and GDS again, sign-off with ``--record``, own
-       checks, unit benches
+     - tree, route, finish and GDS again, sign-off with ``--record``:
+       stopped with drc, faults and goals not ended, no verdict
      - +1.386 (extracted)
      - 0.000
      - +0.014 (slow, extracted)
@@ -281,3 +281,35 @@ ideal clocks.
      - not ended
      - 0.970
      - :doc:`respin20`, :doc:`signoff`
+   * - second respin layout, strict antenna deck
+     - ec9a289
+     - ``make antenna-strict`` on the final GDS: 0 markers
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`antenna`
+   * - second respin layout, recorded sign-off (rec23)
+     - 77581b4
+     - clean clone, full flow, GDS, sign-off with ``--record``: SIGNOFF
+       PASS; own checks, unit benches
+     - +1.386 (extracted)
+     - 0.000
+     - +0.014 (slow, extracted)
+     - 0
+     - 0
+     - 0.970
+     - :doc:`signoff`, :doc:`own_checks`
+   * - second respin layout, release run (rel10)
+     - 0b83656
+     - sign-off with ``--release`` in the clone and on the build of rec23:
+       every check up to goals passed, faults not ended when recorded
+     - +1.386 (extracted)
+     - 0.000
+     - +0.014 (slow, extracted)
+     - 0
+     - 0
+     - 0.970
+     - :doc:`signoff`

@@ -23,14 +23,64 @@ same configuration as release 2.0 (``runs/respin20.rst``). The runs:
   neighbour, against 0.6 ns, and the window from (2400, 2400) held 24.73%
   of Metal2. Both were fixed in ec9a289 (lower-rail banks aimed 0.12 ns
   further ahead, Metal2 fill down to 1 um squares), which builds the
-  layout again from the clock tree on. The 18 figures it wrote to
-  ``runs/signoff.csv`` stand there until rec22 ends and writes them again.
-- rec22, the recorded run on commit ec9a289 and the second respin layout.
-  When this record was written it had passed 28 checks, lvs (24 of 24
-  items) and mutants (only the four survivors of ``runs/mutants.rst``)
-  among them, with setup +1.386 ns and hold +0.014 ns in its timing
-  files and 83 s of chip testbench runs. Its drc, faults and goals had
-  not ended, so it has no verdict here.
+  layout again from the clock tree on.
+- rec22, the recorded run on commit ec9a289 and the second respin layout,
+  was stopped after 28 checks had passed, before drc, faults and goals
+  ended, so it has no verdict and wrote no figures.
+- rec23, the recorded run of the second respin layout: a clean clone of
+  commit 77581b4 (the layout scripts of ec9a289, with changes to the
+  documents only) with an empty ``build/``, ``make -j2 signoff
+  SIGNOFF_FLAGS=--record``. A first make in that clone built synthesis,
+  the full flow to the GDS (DEF sha256 ``75ec0c28…0f195b4f8677``, equal
+  to the layout built in the working tree of ec9a289) and releases 1.0 to
+  1.2 (all three DEFs matched their sha256), and stopped at the sign-off
+  command, which refuses ``--record`` together with ``--release``. The
+  run then ran with ``--record`` alone on that build, beside the strict
+  antenna deck and the kit's extra rules, and ended in SIGNOFF PASS after
+  2 hours 24 minutes::
+
+      PASS  bench        15 of 15 items passed, 252 s
+              note: the runs took 102 s in all; over 40 s makes gatesim and mutants slow
+      PASS  slack        60 of 60 items passed, 734 s
+      PASS  power        5 of 5 items passed, 4150 s
+      PASS  mutants      2 of 2 items passed, 4411 s
+      PASS  rtl          7 of 7 items passed, 4609 s
+              note: not a full proof: 227 of 27664 compare points rest on 20000 random cycles (u_core.u_accum.cross_high_q[10], u_core.u_accum.cross_high_q[11], u_core.u_accum.cross_high_q[12] and 224 more)
+      PASS  lvs          24 of 24 items passed, 6738 s
+      PASS  drc          3 of 3 items passed, 8194 s
+      PASS  goals        14 of 14 items passed, 0 s
+      PASS  faults       21 of 21 items passed, 447 s
+              note: 2 faults are planted only at a release
+      N/A   record       18 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS pyrite: 31 passed; not applicable: rebuilt, levels, record
+
+  Its figures are in ``runs/signoff.csv`` (commit 0b83656): setup slack
+  +1.386 ns, hold slack +0.014 ns, 49.67 mW, 4.747 m of wire and
+  969,975 um2 of cells. The mutants check left only the four survivors of
+  ``runs/mutants.rst``. The own checks and every unit bench passed after
+  it (``runs/own_checks.rst``).
+- rel10, the release run: in the clone of rec23, with the record of
+  commit 0b83656 pulled into it, ``make -j2 signoff
+  SIGNOFF_FLAGS=--release``. Make found synthesis, the layout and
+  releases 1.0 to 1.2 up to date (the three DEFs checked against their
+  sha256 again) and started the sign-off command at once. When this
+  record was written, every check up to goals had passed (lvs 24 of 24
+  items, drc 3 of 3) and the faults, ``bank_clock_no_lead`` among them,
+  had not ended::
+
+      PASS  bench        15 of 15 items passed, 214 s
+              note: the runs took 104 s in all; over 40 s makes gatesim and mutants slow
+      PASS  lvs          24 of 24 items passed, 5686 s
+      PASS  drc          3 of 3 items passed, 7419 s
+              note: the kit's extra rules were not run: this is a release of over 10,000 cells
+      PASS  goals        14 of 14 items passed, 0 s
+
+- extra23 to extra27, the kit's extra rules (``signoff run
+  signoff/pyrite_extra.toml --only drc``) on the respin's GDS in the
+  working tree, each beside rec23, the strict antenna deck or rel10,
+  under a watchdog that stopped them when the machine's free memory fell
+  under 5 GB (7 and 6 GB for the last two). All five were stopped, after
+  28 to 97 minutes, and none has a verdict.
 
 Release 2.0
 -----------

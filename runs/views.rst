@@ -10,9 +10,10 @@ session on 4 threads.
 Respin of release 2.0
 ---------------------
 
-During the recorded run rec22 (commit ec9a289), ``make views views-open``
-built and opened every view of the respin layout in ``build/full/views``,
-with no failure. Each timing session read the same 627 unloaded outputs
+Beside the stopped recorded run rec22, ``make views views-open`` built
+and opened every view of the respin layout in ``build/full/views``
+(commit ec9a289, DEF sha256 ``75ec0c28…0f195b4f8677``, the DEF that rec23
+signed off), with no failure. Each timing session read the same 627 unloaded outputs
 as before. The slacks read from the views, by mode and corner:
 
 .. list-table::
@@ -35,9 +36,9 @@ as before. The slacks read from the views, by mode and corner:
      - +2.749 / +0.035
      - +3.402 / +0.049
 
-The slow ``func`` hold of +0.014 ns is below the sign-off's worst hold,
-which rec22 gives for every mode and corner, and the cause of the
-difference was not looked into. The GDS opened with
+The slow ``func`` and ``bist`` setup and hold, +1.386 and +0.014 ns,
+equal the worst setup and hold slack of the recorded run rec23 over every
+mode and corner. The GDS opened with
 its seal ring, 4,505 x 4,250 um, and the LEF with 48 pins.
 
 Release 2.0
