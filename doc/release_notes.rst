@@ -26,8 +26,9 @@ Release 2.0, respin
 :Release run: rel10 on commit 0b83656, in the clone and on the build of
    rec23
 :Verdict: SIGNOFF PASS in rec23 (31 checks, 21 of 21 planted faults
-   caught); rel10 had passed every check up to goals, with the faults
-   still running, when this was written
+   caught); SIGNOFF FAIL in rel10 on the patch of the release fault
+   ``bank_clock_no_lead``, which no longer applied (mended in 64ddcdf,
+   no release run since)
 
 Release 2.0 was built again from RTL that fixes four faults found after
 5746daf (design review rows V3 to V6, ``runs/respin20.rst``). The clock,

@@ -305,11 +305,23 @@ ideal clocks.
    * - second respin layout, release run (rel10)
      - 0b83656
      - sign-off with ``--release`` in the clone and on the build of rec23:
-       every check up to goals passed, faults not ended when recorded
+       SIGNOFF FAIL, the patch of fault ``bank_clock_no_lead`` no longer
+       applied; 31 checks passed
      - +1.386 (extracted)
      - 0.000
      - +0.014 (slow, extracted)
      - 0
      - 0
      - 0.970
+     - :doc:`signoff`
+   * - fault ``bank_clock_no_lead`` alone, mended patch (faults28)
+     - 64ddcdf
+     - fault layout from the stitched database, routed; its clock report
+       fails on 24 lead items, the clean copy passes
+     -
+     -
+     -
+     -
+     -
+     -
      - :doc:`signoff`

@@ -63,10 +63,10 @@ same configuration as release 2.0 (``runs/respin20.rst``). The runs:
   commit 0b83656 pulled into it, ``make -j2 signoff
   SIGNOFF_FLAGS=--release``. Make found synthesis, the layout and
   releases 1.0 to 1.2 up to date (the three DEFs checked against their
-  sha256 again) and started the sign-off command at once. When this
-  record was written, every check up to goals had passed (lvs 24 of 24
-  items, drc 3 of 3) and the faults, ``bank_clock_no_lead`` among them,
-  had not ended::
+  sha256 again) and started the sign-off command at once. After 2 hours
+  50 minutes it ended in SIGNOFF FAIL on one planted fault, whose patch no
+  longer applied to ``flow/cts.tcl`` since ec9a289 added the lower rail's
+  extra lead beside the bank aim::
 
       PASS  bench        15 of 15 items passed, 214 s
               note: the runs took 104 s in all; over 40 s makes gatesim and mutants slow
@@ -74,6 +74,27 @@ same configuration as release 2.0 (``runs/respin20.rst``). The runs:
       PASS  drc          3 of 3 items passed, 7419 s
               note: the kit's extra rules were not run: this is a release of over 10,000 cells
       PASS  goals        14 of 14 items passed, 0 s
+      ERROR faults       22 of 23 items passed, 2856 s
+              error bank_clock_no_lead: patch exited with 1: 1 out of 1 hunk FAILED -- saving rejects to file flow/cts.tcl.rej; see build/signoff/pyrite/faults/bank_clock_no_lead/patch.log
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF FAIL pyrite (not signed off): 31 passed; failed: faults; not applicable: rebuilt, levels
+
+  Every other check passed, the record among them (its figures equal
+  rec23's). Since the sign-off command failed, make ran no own check
+  after it. Commit 64ddcdf makes the patch again, with both the aim and
+  the lower rail's extra lead set to 0.
+- faults28, the mended fault alone: in the clone of rel10, with the patch
+  of 64ddcdf and an uncommitted copy of the configuration that holds only
+  this fault, with its release flag dropped so that a partial run plants
+  it (``signoff run ... --only faults``). The fault's layout was built
+  again from the stitched database and routed, and its clock report
+  failed at the slow corner on 24 lead items (every bank leads by -0.246
+  to +0.116 ns), while the clean copy passed at both corners::
+
+      PASS  faults       1 of 1 items passed, 749 s
+
+  So every planted fault of the release set is caught on the respin, but
+  in two runs; no whole run with ``--release`` has passed on it.
 
 - extra23 to extra27, the kit's extra rules (``signoff run
   signoff/pyrite_extra.toml --only drc``) on the respin's GDS in the
