@@ -219,7 +219,7 @@ rel12: $(REL12_FLOW)/final/pyr_chip.def rel10 rel11
 DESIGN_FILE = design.json
 SOURCE_TREE = .
 .PHONY: own-checks scan-shift scan-capture sim-checks sim-checks-netlist check-floorplan-final check-reserved \
-	clock-report skew-budget signoff
+	clock-report skew-budget wide-space signoff
 SIM_CHECKS = FOURSTATE_SIM='$(FOURSTATE_SIM)' FOURSTATE_SIM_GATES='$(FOURSTATE_SIM_GATES)' python3 scripts/sim_checks.py \
 	--design $(DESIGN_FILE) --tree $(SOURCE_TREE)
 
@@ -269,6 +269,12 @@ check-reserved: $(LAYOUT_DIR)/final/pyr_chip.def $(LAYOUT_DIR)/final/pyr_chip.gd
 		$(addprefix --lef ,$(GDS_LEF))
 	$(PYTHON_EXE) scripts/check_reserved.py --gds $(LAYOUT_DIR)/final/pyr_chip.gds
 
+# Space beside wide TopMetal2 lines in the final GDS, the kit's recommended rule TM2.bR, with the values of the kit's
+# rule table. The kit's deck, as the sign-off runs it, reported no marker of this rule on a layout that breaks it.
+KIT_RULES = $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json
+wide-space: $(LAYOUT_DIR)/final/pyr_chip.gds
+	$(PYTHON_EXE) scripts/wide_space.py --gds $< --rules $(KIT_RULES)
+
 # Setup and hold margins with ideal clocks on the placed layout, from which the skew bounds are derived.
 skew-budget: $(FULL)/place.def
 	@mkdir -p $(CLOCK_REPORT)
@@ -276,7 +282,8 @@ skew-budget: $(FULL)/place.def
 		> $(CLOCK_REPORT)/skew_budget.log 2>&1 || (tail $(CLOCK_REPORT)/skew_budget.log; false)
 	cat $(CLOCK_REPORT)/skew_budget.tsv
 
-own-checks: scan-shift scan-capture sim-checks sim-checks-netlist check-floorplan-final check-reserved clock-report
+own-checks: scan-shift scan-capture sim-checks sim-checks-netlist check-floorplan-final check-reserved clock-report \
+	wide-space
 
 # SIGN-OFF
 # Everything from a clean checkout: release 2.0 from its RTL, releases 1.0 to 1.2 rebuilt for the frozen pins and
