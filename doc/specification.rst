@@ -687,7 +687,10 @@ Metal2 pins face a channel.
 Signals route on Metal1 to Metal5, and Metal5 crosses over the banks. The
 grid uses Metal1 rails, Metal5 straps over the banks (whose supply pins run
 upright on Metal4), and TopMetal1 and TopMetal2 stripes, with the core ring
-on TopMetal1 and TopMetal2.
+on TopMetal1 and TopMetal2. The ring's VDD and VSS lines are 10 um wide, 3.0
+um apart on TopMetal1 (the sides) and 5.0 um apart on TopMetal2 (the top and
+bottom), the kit's recommended space beside TopMetal2 lines wider than 5.0 um
+that run side by side for more than 50 um (rule TM2.bR).
 
 Sizes and margins
 -----------------

@@ -18,7 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 5.0 -connect_to_pads
+# The ring's sides are TopMetal1 and its top and bottom TopMetal2, 10 um wide. The kit's recommended rule TM2.bR asks
+# 5.0 um between TopMetal2 lines where one is wider than 5.0 um and they run side by side for more than 50 um, so the
+# two TopMetal2 segments of each edge stand 5.0 um apart. TopMetal1 has no such rule and keeps 3.0 um, which leaves
+# the vias of the Metal1 rails to the sides, and so every signal layer, where they were.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} -core_offsets 5.0 \
+    -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
