@@ -19,16 +19,17 @@ tools that run synthesis, layout, simulation and equivalence are in
 Release 2.0, respin
 -------------------
 
-:Layout: built from commit ec9a289
+:Layout: built from commit ce87d26
 :Recorded runs: rec21 on commit f988003 (first layout, failed), rec22 on
    commit ec9a289 (stopped, no verdict), rec23 on commit 77581b4 (the
    layout of ec9a289, from a clean clone)
-:Release run: rel10 on commit 0b83656, in the clone and on the build of
-   rec23
-:Verdict: SIGNOFF PASS in rec23 (31 checks, 21 of 21 planted faults
-   caught); SIGNOFF FAIL in rel10 on the patch of the release fault
-   ``bank_clock_no_lead``, which no longer applied (mended in 64ddcdf,
-   no release run since)
+:Release runs: rel10 on commit 0b83656, in the clone and on the build of
+   rec23 (failed); rel11 on commit ce87d26, from a clean clone
+:Verdict: SIGNOFF PASS with ``--release`` in rel11 (32 checks, 23 of 23
+   planted faults caught, the record's figures equal); SIGNOFF PASS in
+   rec23 (31 checks, 21 of 21 planted faults caught); SIGNOFF FAIL in
+   rel10 on the patch of the release fault ``bank_clock_no_lead``, which
+   no longer applied (mended in 64ddcdf)
 
 Release 2.0 was built again from RTL that fixes four faults found after
 5746daf (design review rows V3 to V6, ``runs/respin20.rst``). The clock,
@@ -47,6 +48,13 @@ outline, pad list, bond map and ``ID[7:5]`` are those of release 2.0.
   clear at the next ``vout_pclk`` rise.
 - ``spi_mosi`` is timed from the falling edge of ``spi_sclk``, and each
   bank's ``A_BIST_CLK`` hangs on its bank buffer beside ``A_CLK``.
+- The core ring's VDD and VSS lines on TopMetal2 stand 5.0 um apart, the
+  kit's recommended space beside TopMetal2 lines wider than 5.0 um (rule
+  TM2.bR), where the layout of ec9a289 had 3.0 um. Only the special nets
+  of the routed DEF differ from that layout, so the placement, clock
+  trees, routing and timing are those that rec23 signed off. The own
+  check ``make wide-space`` judges the rule on the final GDS, since the
+  sign-off command's drc gave no marker of it.
 
 Before the respin, the commits after 5746daf changed no RTL, constraint or
 layout. The chip testbench and the own simulation checks were made to

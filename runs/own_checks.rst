@@ -1,12 +1,48 @@
 Own checks
 ==========
 
+TopMetal2 space beside wide lines
+---------------------------------
+
+``make wide-space`` (``scripts/wide_space.py``) checks the kit's
+recommended rule TM2.bR on the final GDS: 5.0 um between TopMetal2 lines
+where one of them is wider than 5.0 um and they run side by side for more
+than 50 um. The three values are read from the kit's KLayout rule table.
+A pair of TopMetal2 edges closer than the space over a projected run
+longer than the run is a marker when one of its edges lies on a part of a
+line wider than the width; a line of exactly 5.0 um is not wide. Each
+marker is printed with its centre, and the check fails on any marker, on
+a GDS without TopMetal2 and on a rule table without the three values.
+
+- On the layout of commit 23a94ce, rebuilt in the working tree to its
+  DEF sha256 ``75ec0c28…0f195b4f8677``, it failed with 2 markers, at
+  (2251.44, 361.50) and (2251.44, 3894.78): the core ring's VDD and VSS
+  lines on TopMetal2, 10 um wide and 3.0 um apart over 3,783.12 um. The
+  sign-off command's drc had passed on that layout in rec23 and rel10.
+- On the layout of commit ce87d26, built in the working tree, whose ring
+  keeps 5.0 um between its TopMetal2 lines, it passed with 0 markers in
+  4 s. Of its 528 TopMetal2 polygons 270 hold wide parts. The 80 pairs
+  closer than 5.0 um over more than 50 um are all between the 3.33 um
+  straps from the pad ring to the core ring, 4.26 um apart, none wide.
+- After the release run rel11 (clean clone of ce87d26), ``make
+  own-checks`` ran it on the clone's GDS: 0 markers, with the same counts.
+- Probe layouts of two 400 um lines, not committed, gave a marker at gaps
+  of 3.0 and 1.0 um between 10 um lines, at 3.0 um between lines of 5.0
+  and 5.2 um, and between 10 um lines 50.01 um long at 3.0 um; none at
+  5.0 um between 10 um lines, at 3.0 um between two 5.0 um lines, or
+  between 10 um lines 50.0 um long. The kit's deck, run on the same
+  probes on its back-end rules with the recommended rules on, reported no
+  TM2.bR marker at 3.0 um, and TM2.b at 1.0 um.
+
 Respin of release 2.0
 ---------------------
 
-``make own-checks`` ran after the recorded run rec23 (clean clone of
-commit 77581b4, layout of ec9a289) on the full flow's layout, and every
-check passed:
+``make own-checks`` ran after the release run rel11 (clean clone of
+commit ce87d26) on the full flow's layout, and every check passed, with
+the figures below, which are also those of the run after the recorded run
+rec23 (clean clone of commit 77581b4, layout of ec9a289, whose DEF differs
+from ce87d26's only in the special nets), where every check then in the
+set passed too:
 
 - scan shift through 8 chains, seven of 1,008 flops and one of 1,007
   (8,063 flops, the 96 spare flops in no chain), with 16 lockup latches,
@@ -26,9 +62,10 @@ check passed:
   ``u_core/u_coef/bank_bm[144]``), and the reserved square empty in the
   DEF and the GDS;
 - the clock report at both corners, with the bank leads of
-  ``runs/respin20.rst``.
+  ``runs/respin20.rst``;
+- after rel11 only, TopMetal2 space beside wide lines (above).
 
-``make unit-benches`` passed after them: control 13 of 13 (BIST 40,968
+``make unit-benches`` passed after them in both runs: control 13 of 13 (BIST 40,968
 cycles from start to done), corr 3 of 3, learn (interp, accum, solver)
 and video 3 of 3.
 

@@ -325,3 +325,27 @@ ideal clocks.
      -
      -
      - :doc:`signoff`
+   * - own check ``wide-space`` on the layout of 23a94ce, working tree
+     - 7700013
+     - final GDS: FAIL, 2 markers of TM2.bR, the core ring's TopMetal2
+       lines 3.0 um apart
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`own_checks`
+   * - core ring with 5.0 um between its TopMetal2 lines, release run
+       (rel11)
+     - ce87d26
+     - clean clone, full flow, GDS, sign-off with ``--release``: SIGNOFF
+       PASS, 32 checks, 23 of 23 faults; own checks with ``wide-space``
+       (0 markers), unit benches
+     - +1.386 (extracted)
+     - 0.000
+     - +0.014 (slow, extracted)
+     - 0
+     - 0
+     - 0.970
+     - :doc:`signoff`, :doc:`own_checks`

@@ -93,8 +93,38 @@ same configuration as release 2.0 (``runs/respin20.rst``). The runs:
 
       PASS  faults       1 of 1 items passed, 749 s
 
-  So every planted fault of the release set is caught on the respin, but
-  in two runs; no whole run with ``--release`` has passed on it.
+  This was the only run of the mended fault until the release run rel11.
+
+- rel11, the release run of the layout of commit ce87d26, whose core
+  ring keeps 5.0 um between its TopMetal2 lines: a clean clone of
+  ce87d26 with an empty ``build/``, ``make -j2 signoff
+  SIGNOFF_FLAGS=--release``, with the record of 0b83656 (rec23's). Make
+  built synthesis, the full flow to the GDS (DEF sha256
+  ``a4773e1a…74234f8488a3``, equal to the layout built in the working
+  tree; the DEF differs from rec23's only in its special nets) and
+  releases 1.0 to 1.2 (all three DEFs matched their sha256), then ran the
+  sign-off command, the own checks and the unit benches, in 88 minutes
+  in all. The sign-off ended in SIGNOFF PASS::
+
+      PASS  bench        15 of 15 items passed, 113 s
+              note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
+      PASS  slack        60 of 60 items passed, 301 s
+      PASS  ir           2 of 2 items passed, 1728 s
+      PASS  lvs          24 of 24 items passed, 3158 s
+      PASS  drc          3 of 3 items passed, 3600 s
+              note: the kit's extra rules were not run: this is a release of over 10,000 cells
+      PASS  goals        14 of 14 items passed, 0 s
+      PASS  faults       23 of 23 items passed, 737 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS pyrite: 32 passed; not applicable: rebuilt, levels
+
+  Its figures equal the record: setup slack +1.386 ns, hold slack
+  +0.014 ns, 49.67 mW, 4.747 m of wire, 969,975 um2 of cells, and a
+  static drop of 4.2 mV (0.35%). Every planted fault of the release set,
+  ``bank_clock_no_lead`` with its mended patch among them, was caught in
+  this one run. The own checks, ``wide-space`` among them, and every unit
+  bench passed after it (``runs/own_checks.rst``). Its GDS equals the one
+  built in the working tree, by KLayout's layout comparison.
 
 - extra23 to extra27, the kit's extra rules (``signoff run
   signoff/pyrite_extra.toml --only drc``) on the respin's GDS in the

@@ -10,6 +10,13 @@ session on 4 threads.
 Respin of release 2.0
 ---------------------
 
+Commit ce87d26 moves the outer TopMetal2 lines of the core ring 2 um out,
+and its routed DEF differs from ec9a289's only in the special nets. In the
+working tree, ``make views views-open`` built and opened every view of the
+ce87d26 layout in 9 min 39 s, with no failure and with the slacks of the
+table below in every mode and corner. The GDS opened with its seal ring,
+4,505 x 4,250 um, and the LEF with 48 pins.
+
 Beside the stopped recorded run rec22, ``make views views-open`` built
 and opened every view of the respin layout in ``build/full/views``
 (commit ec9a289, DEF sha256 ``75ec0c28…0f195b4f8677``, the DEF that rec23
