@@ -114,3 +114,15 @@ minutes beside a whole sign-off and the kit's extra rules, and ended::
 That clone's GDS hashes differently (sha256 ``4c9f5fcb…bb61635e57``),
 since a GDS carries the time it was written; ``strmcmp`` found the two
 equal shape for shape (exit 0).
+
+It ran again on the layout of commit ce87d26, whose core ring keeps 5.0 um
+between its TopMetal2 lines (``make antenna-strict`` in the working tree,
+GDS sha256 ``efccd568…c811118c16b4``, DEF sha256
+``a4773e1a…74234f8488a3``, equal to the DEF of the release run rel11).
+Alone on the machine it took 69 minutes, and ended::
+
+    antenna report: PASS, 0 markers (0 gates) at most 220
+
+rel11's GDS hashes differently (sha256 ``b6be3e0d…d92d74853850``),
+for the time it was written; KLayout's layout comparison found the two
+equal.

@@ -349,3 +349,14 @@ ideal clocks.
      - 0
      - 0.970
      - :doc:`signoff`, :doc:`own_checks`
+   * - core ring with 5.0 um between its TopMetal2 lines, strict antenna
+       deck
+     - ce87d26
+     - ``make antenna-strict`` on the final GDS: 0 markers
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`antenna`
